@@ -1,0 +1,82 @@
+# txeq: the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# Ceiling: twice the planned 52,000 placed cells, since synthesis settings alone move the count by half
+cells = 104000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# Static IR drop is judged with these macro powers
+[power.macro_mw]
+fakeregfile_64x64 = 2.0
+fakeregfile_32x46 = 1.2
+fakeram7_64x28 = 0.8
+
+# Crossings and asynchronous inputs: at most one fast-clock period
+[timing]
+max_delay_ns = 0.8889
+
+# Clocks by mode
+[[timing.clock]]
+name = ["dsp_clk", "dac_clk"]
+modes = ["func", "shift", "capture"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# Port budgets by interface and mode
+[[timing.port]]
+name = ["s_axis_tdata", "s_axis_tvalid"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["dac_i", "dac_q", "dac_valid"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Latency, sample in to DAC port, in dsp_clk cycles
+[[goal]]
+figure = "bench_latency_cycles"
+max = 360
+
+# Sustained throughput: one sample every cycle at the DAC port
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 1.0
