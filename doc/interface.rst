@@ -1,0 +1,291 @@
+txeq interface
+==============
+
+This is what you see at the ports and registers of txeq. The arithmetic behind
+the samples is in the txeq specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - dsp_clk
+     - in
+     - 1
+     -
+     - datapath clock, 888.9 ps, from the system PLL
+   * - dac_clk
+     - in
+     - 1
+     -
+     - DAC PHY clock, 888.9 ps, any phase to dsp_clk
+   * - pclk
+     - in
+     - 1
+     -
+     - APB clock, 10 ns
+   * - scan_clk
+     - in
+     - 1
+     -
+     - tester clock, 10 ns, test modes only
+   * - dsp_rst_n
+     - in
+     - 1
+     - async
+     - dsp_clk domain reset, active low
+   * - dac_rst_n
+     - in
+     - 1
+     - async
+     - dac_clk domain reset, active low
+   * - apb_presetn
+     - in
+     - 1
+     - async
+     - pclk domain reset, active low
+   * - s_axis_tdata
+     - in
+     - 24
+     - dsp_clk
+     - sample, I in bits 11:0 and Q in bits 23:12, two's complement
+   * - s_axis_tvalid
+     - in
+     - 1
+     - dsp_clk
+     - sample valid, no backpressure
+   * - dac_i, dac_q
+     - out
+     - 12
+     - dac_clk
+     - DAC words, registered, zero while dac_valid is low
+   * - dac_valid
+     - out
+     - 1
+     - dac_clk
+     - DAC word valid, registered
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1
+     - pclk
+     - APB3 control
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - read data
+   * - apb_pready
+     - out
+     - 1
+     - pclk
+     - transfer end
+   * - apb_pslverr
+     - out
+     - 1
+     - pclk
+     - transfer error, valid with apb_pready
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 1 in shift and capture
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - 1 in shift
+   * - scan_in
+     - in
+     - 16
+     - scan_clk
+     - chain inputs
+   * - scan_out
+     - out
+     - 16
+     - scan_clk
+     - chain outputs, 0 in RTL (chains are stitched in layout)
+
+Sample input
+------------
+
+A sample is taken in every dsp_clk cycle with ``s_axis_tvalid`` high. There is
+no ``tready``, and txeq never stalls the modulator. Samples offered while the
+chain is muted, or while the dsp_clk domain is in reset, are dropped.
+
+Frames of 64 cycles start at the first sample taken after the datapath starts
+(reset end or unmute) and follow back to back. Inside a frame that has begun, a
+cycle with ``s_axis_tvalid`` low counts as a zero sample, so the tail of a burst
+leaves on time. A frame in which no sample was taken is skipped.
+
+DAC output
+----------
+
+``dac_valid`` rises once the DAC FIFO holds four words, and then stays high
+without a gap for as long as processed frames follow each other. Each sample
+leaves the DAC port a fixed number of dsp_clk cycles after it was taken (the
+latency, at most 360). Between bursts, after mute, and while either fast domain
+is in reset, ``dac_valid`` is low and ``dac_i`` and ``dac_q`` are zero. Every
+word with ``dac_valid`` high is the next output sample of the stream, and none
+is repeated or reordered, including around a reset of either side.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Function
+   * - 0x000
+     - CTRL
+     - rw
+     - 0 MUTE, 1 EQ_BYPASS
+     - 0x3
+     - mute the chain, bypass the equalizer (H = 1)
+   * - 0x004
+     - SWAP
+     - w
+     - 0 REQUEST
+     - 0
+     - writing 1 swaps the active and shadow tap sets, reads 0
+   * - 0x008
+     - STATUS
+     - r, w1c
+     - 0 ACTIVE_SET, 1 DSP_READY, 2 DSP_RESET_SEEN, 3 MUTED
+     - 0x0
+     - active set (0 = A), dsp side loaded and ready, a dsp_clk reset has
+       happened (write 1 to clear), dsp side muted
+   * - 0x010
+     - CLIP_BASE
+     - rw
+     - 14:0
+     - 8191
+     - clip threshold with lambda = 0, in rate-buffer units (4 per DAC LSB)
+   * - 0x014
+     - LAMBDA_MAX
+     - rw
+     - 14:0
+     - 0
+     - upper clamp of the Lagrange multiplier
+   * - 0x018
+     - PEAK_LIMIT
+     - rw
+     - 15:0
+     - 65535
+     - target peak of the recheck output, in units of 2^16 squared rate-buffer LSBs
+   * - 0x01C
+     - MU_SHIFT
+     - rw
+     - 3:0
+     - 4
+     - step size of the multiplier update, as a right shift
+   * - 0x020 to 0x02C
+     - FIR_COEF0 to FIR_COEF3
+     - rw
+     - 11:0
+     - 1024, 0, 0, 0
+     - recheck FIR coefficients, signed, 1024 = 1.0
+   * - 0x400 to 0x5FC
+     - TAP[k]
+     - w
+     - 13:0 real, 29:16 imaginary
+     -
+     - tap of bin k = (address - 0x400) / 4, written to the shadow set, reads 0
+
+Unused bits read 0 and are ignored on write. Any other address ends with
+``apb_pslverr`` high, reads 0 and changes nothing.
+
+Transfer timing
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - DSP_READY = 1
+     - DSP_READY = 0
+   * - read, any register
+     - no wait state
+     - no wait state
+   * - write STATUS
+     - no wait state
+     - no wait state
+   * - write CTRL, CLIP_BASE to FIR_COEF3
+     - ``apb_pready`` stays low until the dsp side holds the new words (under 10
+       pclk cycles)
+     - no wait state, only the pclk copy changes and the reload carries it
+   * - write TAP[k]
+     - ``apb_pready`` stays low until the shadow set has been written (under 10
+       pclk cycles, muted or not)
+     - ends with ``apb_pslverr`` within 4 pclk cycles, nothing written
+   * - write SWAP with REQUEST = 1
+     - ``apb_pready`` stays low until the swap has taken effect (under 10 pclk
+       cycles during traffic, a few when idle or muted)
+     - ends with ``apb_pslverr`` within 4 pclk cycles, no swap
+
+When requests meet on one resource, the outcome is as follows.
+
+- Tap write against swap. They cannot overlap, because each holds the bus until
+  it is done. A tap write issued right after a swap goes to the new shadow set.
+- Swap while muted, before the first block, or with the stream stopped. It takes
+  effect at once.
+- Swap during traffic. It takes effect at the first point of the next block, and
+  every block uses exactly one set.
+- Bypass change during traffic. It applies from the next block on, so every
+  block is wholly bypassed or wholly equalized.
+- Tap write or swap in flight when dsp_rst_n falls. It ends with
+  ``apb_pslverr`` within 4 pclk cycles of the dsp side going down, and may or may
+  not have taken effect, so you must reload the taps after a dsp_clk reset.
+- Tap write or swap while the dsp_clk domain is in reset, or after its reset
+  until DSP_READY rises. It ends with ``apb_pslverr`` within 4 pclk cycles and
+  has no effect.
+- Access during apb_presetn. No transfer is accepted and ``apb_pready`` is low.
+  The first access after the reset ends is served normally, except that tap
+  writes and swaps are refused until the reload has set DSP_READY.
+- Control words after a dsp_clk reset or an APB reset. The dsp side is loaded
+  from the registers before it follows MUTE, so it never runs on stale or reset
+  values that the registers do not show.
+
+Programming sequence
+--------------------
+
+Out of reset the chain is muted and bypassed with set A active. To start it:
+
+1. Wait for STATUS.DSP_READY.
+2. Write the 128 taps (they go to set B, the shadow set).
+3. Write SWAP with 1, so set B becomes active.
+4. Write the clip and recheck settings.
+5. Clear EQ_BYPASS and MUTE, in one CTRL write.
+
+To change the taps later, write the new set to the shadow set and swap. After a
+dsp_clk reset (DSP_RESET_SEEN set), load both sets again, because a reset of the
+dsp side does not clear the macros but a write in flight may have been lost.
+
+Test ports
+----------
+
+In shift and capture mode ``test_mode`` is 1. ``scan_en`` may change only while
+scan_clk is low and at least 20 ns before the next scan_clk rising edge, so
+that each clock controller can close its gates, switch its mux and open them
+again. A capture gives every dsp_clk and dac_clk flop exactly two pulses at the
+functional rate, and pclk flops one scan_clk pulse.

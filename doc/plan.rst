@@ -1,0 +1,486 @@
+txeq specification
+=================
+
+txeq is the transmit pre-emphasis and peak limiter of one transmit chain of the
+gateway modem. It takes complex samples at 1.125 GS/s, multiplies their spectrum
+by a tap set that inverts the DAC and driver response, limits the peak magnitude
+of the result, and hands 12-bit I and Q samples to the DAC PHY. The modem
+instantiates it four times. It is built on ASAP7 as one flat level, top module
+``txeq``, at a dsp_clk period of 888.9 ps.
+
+The ports and registers that you program and verify against are in the
+interface specification. This document gives the arithmetic, the timing of the
+pipeline, the clocking, resets and mute, the floorplan and the budgets.
+
+Block diagram
+-------------
+
+Samples flow west to east through one pipeline on dsp_clk. Inside it two
+points move every cycle.
+
+.. code-block:: text
+
+   s_axis --> u_blk --> u_fft --> u_eq --> u_ifft --> u_rbuf --> u_clip --> u_dfifo --> dac_*
+              2 RF      2 RF     4 RAM     2 RF       1 RF        |  ^        (dac_clk)
+              64x64     32x46    64x28     32x46      64x64       v  | T
+                                                                 u_rchk
+   APB --> u_regs (pclk) ==== request/acknowledge ====> dsp-side copies, taps, swap
+   u_clkctl: clock muxes, root gates, controllers and reset synchronizers
+
+The FFT size ``FFT_POINTS`` (N) is a parameter of the RTL. It is 128 in this
+design. The RTL also builds at 64, and any other value stops elaboration,
+because 256 cannot meet the latency limit (see `Latency`_). Below, H = N/2 is
+the half-block length.
+
+Number formats
+--------------
+
+All arithmetic is two's complement integer. ``rnd(v, s)`` is ``(v + 2**(s-1))
+>> s`` with an arithmetic shift, so halves round up. ``satW(v)`` clamps v to a
+W-bit signed range. The reference model implements
+every rule below bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Scale
+   * - input sample x
+     - 12-bit I and Q
+     - integer
+   * - FFT input a
+     - 16 bits
+     - x * 16
+   * - FFT output X
+     - 24 bits
+     - 16 * DFT(x), no overflow possible
+   * - taps H
+     - 14-bit I and Q
+     - 4096 = 1.0
+   * - equalizer output Y
+     - 24 bits
+     - saturated
+   * - IFFT output y
+     - 24 bits
+     - 16 * (x filtered), after 1/N
+   * - rate-buffer point
+     - 16-bit I and Q
+     - 4 * (x filtered), saturated
+   * - DAC word
+     - 12-bit I and Q
+     - x filtered and clipped, saturated
+
+Framing
+-------
+
+The block builder (u_blk) cuts the sample stream into frames of H cycles. The
+first sample accepted after the datapath starts (end of the dsp_clk reset, or
+unmute) opens frame 0 at point 0. Frames then follow every H dsp_clk cycles,
+back to back, whether samples arrive or not. A sample accepted at offset k of
+frame f becomes point k of half f. A cycle of a frame with ``s_axis_tvalid``
+low stores zero, so a burst that ends inside a frame still leaves on time and
+its last frame is padded with zeros.
+
+A frame with at least one accepted sample is active, and only active frames are
+processed. Block f is the pair of halves f-1 (points 0 to H-1, old) and f
+(points H to N-1, new). When frame f-1 was not active, or for the first block
+after the start, the old half reads as zeros. Each processed block gives H
+output samples, one for every point of its new half, and every one leaves with
+``dac_valid`` high. A frame with no accepted sample gives no output, so the DAC
+sees a gap.
+
+Every point leaves the DAC port a fixed number of dsp_clk cycles after the cycle
+in which it was accepted, or would have been for a padded point. That number is
+the latency L, and it is the same for every sample.
+
+Storage uses two fakeregfile_64x64. Half f is written to macro f mod 2, slot
+(f >> 1) mod 2 (32 words each). A word holds two consecutive samples (sample 2i
+in bits 23:0, sample 2i+1 in bits 55:32), so one word is written every two
+cycles. Block f is read in bit-reversed order, two points a cycle: at cycle m
+(0 to H-1) with j the bit reversal of m over log2(H) bits, word j >> 1 is read
+from both macros and the pair (x[j], x[j+H]) goes to the FFT. The read of
+block f overlaps the write of half f+1, which lands in the other slot of the
+macro that holds half f-1.
+
+Forward FFT
+-----------
+
+u_fft computes the radix-2 decimation-in-time flow graph on the bit-reversed
+input, two lanes a cycle, in a feedforward pipeline. Input lane 0 at cycle m is
+a[2m] = x[j] and lane 1 is a[2m+1] = x[j+H], each shifted left by 4.
+
+The twiddle W^k is ``(round(16384 cos(2 pi k/N)), round(-16384 sin(2 pi k/N)))``,
+16 bits signed. Stage s (1 to log2 N) uses span m = 2^s and half span hm = m/2.
+For each group start k0 (step m) and j from 0 to hm-1, with w = W^(j N/m):
+
+.. code-block:: text
+
+   t.re = rnd(v.re*w.re - v.im*w.im, 14)     v = a[k0+j+hm], u = a[k0+j]
+   t.im = rnd(v.re*w.im + v.im*w.re, 14)
+   a[k0+j]    = u + t
+   a[k0+j+hm] = u - t
+
+For w = 1 and w = -j the rule is exact, so those butterflies have no
+multiplier. The output at cycle p is (X[p], X[p+H]) in natural order. The width
+after stage s is 17+s bits. That is 23 bits after stage 6, which is what the
+32-deep delay holds, and 24 bits at the output. The bound sum(|x|) * 16 * 2^s
+stays inside each width even for full-scale complex input, so no stage
+saturates.
+
+The commutator delays are 1, 2, 4, 8 and 16 in flops, and 32 in the two
+fakeregfile_32x46 (one per lane, 23-bit I and Q a word).
+
+Equalizer
+---------
+
+u_eq multiplies both lanes by their taps. Bins 0 to H-1 sit in the low macro
+and bins H to N-1 in the high macro of a set, so both are read at address p
+every cycle. There are two sets (A and B), four fakeram7_64x28 in all, with the
+real part in bits 13:0 and the imaginary part in bits 27:14.
+
+.. code-block:: text
+
+   Y.re = sat24(rnd(X.re*H.re - X.im*H.im, 12))
+   Y.im = sat24(rnd(X.re*H.im + X.im*H.re, 12))
+
+In bypass Y = X. u_eq takes the tap set and the bypass bit at the first point
+of each block and holds them to its end, so a block is either wholly bypassed
+or wholly equalized, and always uses one set.
+
+Inverse FFT
+-----------
+
+u_ifft computes the radix-2 decimation-in-frequency flow graph with the
+conjugate twiddles ``(round(16384 cos(2 pi k/N)), round(16384 sin(2 pi k/N)))``.
+Stage s uses span m = N >> (s-1). For each group and j from 0 to hm-1, with the
+shift sh = 2 at the first stage, 0 at the last and 1 in between:
+
+.. code-block:: text
+
+   sum = u + v                         u = b[k0+j], v = b[k0+j+hm]
+   d   = u - v
+   b[k0+j]    = rnd(sum, sh)                                (sum when sh = 0)
+   b[k0+j+hm] = rnd(d.re*w.re - d.im*w.im, 14+sh), rnd(d.re*w.im + d.im*w.re, 14+sh)
+
+Every stage but the last saturates its outputs to 23 bits, and the last stage
+(w = 1, no shift) gives 24 bits. The shifts add up to the 1/N of the inverse
+transform for N = 128 (1/4 and five times 1/2). The 32-deep delay holds the
+first stage's outputs in the two fakeregfile_32x46, then 16 down to 1 in flops.
+The output at cycle m is (y[j], y[j+H]) with j the bit reversal of m.
+
+Rate buffer
+-----------
+
+u_rbuf keeps lane 1 (y[H] to y[N-1], the valid points of overlap-save) and
+drops lane 0. Each point is converted to ``sat16(rnd(y, 2))`` and written at
+its natural position with the bit mask of one fakeregfile_64x64 (two points a
+word, real part in the low 16 bits of each half). The macro holds two 32-word
+banks, one a block. Reads take one word every two cycles and give one point a
+cycle in natural order. They start as soon as the bit-reversed write order
+allows, so a block is read while the next one is written to the other bank.
+
+Clip
+----
+
+u_clip limits the magnitude of each point to the threshold T of its block and
+keeps the phase. T is taken at the block's first point.
+
+.. code-block:: text
+
+   p = re*re + im*im                               (up to 2^31)
+   if p <= T*T: pass the point unchanged
+   k = position of the leading one of p, e = k >> 1
+   u = (p << (30 - 2e)) >> 24                      (64 to 255)
+   g = min(65535, (T * R[u]) >> e)                 R[u] = round(2^19 / sqrt(u + 0.5))
+   re = rnd(re * g, 16), im = rnd(im * g, 16)
+
+The table R has 192 entries of 16 bits. The gain it gives is within 0.4% of T/|y|.
+The DAC words are ``sat12(rnd(re, 2))`` and ``sat12(rnd(im, 2))``.
+
+Recheck and threshold
+---------------------
+
+u_rchk models the driver with a 4-tap real FIR on the clipped points (z = sum
+of c_k y[n-k], coefficients 12-bit signed with 1024 = 1.0, rounded by 10 bits
+and saturated to 16 bits). The history shifts only on valid points and is
+cleared when the datapath restarts. For each point it forms q = (z.re^2 +
+z.im^2) >> 16, and keeps the largest q of the block as the block peak P.
+
+After block b the Lagrange multiplier is updated in one register update, in one
+cycle, accumulate and clamp together:
+
+.. code-block:: text
+
+   lambda_b = clamp(lambda_(b-1) + ((P_b - PEAK_LIMIT) >>> MU_SHIFT), 0, LAMBDA_MAX)
+   T_(b+2)  = max(CLIP_BASE - lambda_b, 0)
+
+lambda starts at 0, and blocks 0 and 1 use CLIP_BASE. A two-entry queue holds the
+thresholds: each update pushes one, and each block's first point at the clip
+takes one. The queue gives T for block b+2 whether block b+1 has been updated
+before block b+2 starts (after a gap) or not (back-to-back blocks).
+
+DAC FIFO
+--------
+
+u_dfifo carries the DAC words from dsp_clk to dac_clk. It has 8 entries of 24
+bits in flops, 4-bit Gray pointers and two-flop synchronizers. ``dac_valid``
+rises once the synchronized level reaches 4. One word is then read every
+dac_clk cycle until the FIFO runs empty, when ``dac_valid`` falls and the FIFO
+primes again. While ``dac_valid`` is low, ``dac_i`` and ``dac_q`` are zero. The
+three outputs are registers on dac_clk.
+
+Resets and flushes go through a handshake, so that neither side ever works from
+a pointer that the other has dropped. The write side flushes on a dsp_clk
+reset, on mute, and on the dac_clk reset synchronized into dsp_clk. It raises
+``wr_clear``, discards samples, and clears its pointer only once the read side
+reports ``rd_cleared``. The read side, in reset or while it sees ``wr_clear``,
+drives zeros with ``dac_valid`` low, clears its pointer and raises
+``rd_cleared``. Both return to normal once neither cause remains, and the FIFO
+primes afresh.
+
+Latency
+-------
+
+The latency runs from the cycle a sample is taken on ``s_axis`` to the cycle
+its word is first on the DAC port, in dsp_clk cycles. The limit is 360.
+
+.. list-table::
+   :header-rows: 1
+
+   * - u_blk
+     - u_fft
+     - u_eq
+     - u_ifft
+     - u_rbuf
+     - u_clip
+     - u_dfifo and output
+     - total
+   * - 66
+     - 98
+     - 8
+     - 98
+     - 56
+     - 8
+     - 10
+     - 344
+
+These are the budgets. The bench's workload run measures the total (the
+figure ``bench_latency_cycles``). u_blk and u_rbuf each wait for a bit
+reversal of about 50 cycles. At N = 256 the half-block fill (128), the two
+commutator chains (127 each) and the reorder (106) alone come to 488 cycles, so
+256 is not offered.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - dsp and dac flops
+     - pclk flops
+   * - func
+     - 0
+     - 0
+     - dsp_clk, dac_clk
+     - pclk
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+     - scan_clk
+   * - capture
+     - 1
+     - 0
+     - two dsp_clk or dac_clk pulses
+     - scan_clk
+
+All four clocks are asynchronous to each other. dsp_clk and dac_clk meet only
+at the DAC FIFO, and pclk meets dsp_clk only at the register crossing.
+
+Each fast domain has a clock controller in u_clkctl, clocked by its own port
+clock, which always runs. The clock path is port, scan mux, root gate, tree.
+The mux select is a register in the controller, and the root gates (kit
+integrated clock gates) sit right after the mux, one for each main unit. So
+only two cells stand before the tree. The dsp_clk gates are aon (swap logic,
+register receivers, FIFO write side, mute control), blk, fft, eq (which also
+opens while a tap write is pending), ifft, rbuf and clip (clip and recheck).
+dac_clk has one gate. pclk flops take scan_clk through a mux selected by
+``test_mode``, with no gate.
+
+In func the mux passes the port clock, the aon gate is open and the unit gates
+are open unless the chain is muted. In test mode the controller follows
+``scan_en`` synchronized into its port clock. When scan_en falls it closes
+every gate, switches the mux to the functional clock while the gates are
+closed, opens every gate for exactly two cycles and closes them again. When
+scan_en rises it switches the mux to scan_clk while the gates are closed and
+then opens them. A mux never switches with a gate open, so no cut or extra
+pulse reaches a flop whatever the phase of dsp_clk. The tester must change
+``scan_en`` only while scan_clk is low, at least 20 ns before the next scan_clk
+rising edge. The integration notes give this timing.
+
+Resets
+------
+
+Each domain has its own asynchronous, active-low reset port, synchronized into
+its own clock by two flops with an asynchronous clear (clocked by the port
+clock). dsp_rst_n and dac_rst_n are also synchronized into each other's domain
+for the FIFO. In test mode the synchronizers are bypassed and the port drives
+the reset. Functional flops have synchronous resets or none, because no ASAP7
+scan flop has an asynchronous reset.
+
+The minimum length of every reset is 100 ns. That covers three pclk cycles and
+two passes through every two-flop synchronizer of both fast clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - dsp_rst_n
+     - The datapath, the dsp-side control copies and the active-set bit return to
+       reset values, and the dsp side is muted. The FIFO flushes and the DAC
+       sees zeros with ``dac_valid`` low. u_regs sees the dsp side go down, sets
+       DSP_RESET_SEEN, refuses tap writes and swaps, and reloads every control
+       word and the active-set bit once the dsp side is back. Only then does
+       DSP_READY rise and the dsp side follow the firmware's mute bit.
+   * - dac_rst_n
+     - The read side drives zeros with ``dac_valid`` low and clears its pointer.
+       The write side discards samples until the read side is back, then both
+       restart and the FIFO primes afresh. The datapath runs on.
+   * - apb_presetn
+     - Every register returns to its reset value (muted, bypass, active set A).
+       The crossing drops its request, and the dsp side drops its acknowledge.
+       u_regs then reloads the dsp side with these values, as after a dsp_clk
+       reset, so the two copies of the active-set bit and the control words
+       agree again. Tap writes and swaps are refused until DSP_READY rises.
+
+No port accepts a transfer while the logic behind it is in reset. During
+``apb_presetn`` ``apb_pready`` stays low, and samples offered during the
+dsp_clk reset are dropped.
+
+Mute
+----
+
+The MUTE bit reaches the dsp side through the crossing. When it is set, the
+FIFO flushes at once (zeros with ``dac_valid`` low), the datapath reset is
+asserted, and four cycles later the datapath root gates close. When it is
+cleared, the gates open, the datapath reset is released two cycles later, and
+the FIFO flush ends once the read side has reported it. The pipeline then
+starts from the first-block state. Mute changes neither the active-set bit nor
+the dsp-side control copies. The always-on logic keeps running, so tap writes
+and swaps work on a muted chain. The standard-cell power of a muted chain with
+its clocks running must be at most 15% of the sustained workload's.
+
+Taps and swap
+-------------
+
+Firmware always writes taps into the shadow set, which u_eq never reads. A tap
+write keeps ``apb_pready`` low until the dsp side has written the macro (the eq
+root gate opens for it even on a muted chain). A swap request keeps
+``apb_pready`` low until the swap has taken effect on both sides, so no tap
+write can be pending across a swap and none can land in the set being made
+active.
+
+A swap takes effect in any cycle in which u_eq is not processing a block, and
+otherwise at the first point of the next block. So a swap on a muted chain,
+before the first block, or while the sample stream has stopped ends within a
+few pclk cycles. During traffic it waits at most one block (57 ns) plus the
+synchronizers, under 10 pclk cycles in all.
+
+Crossing
+--------
+
+One four-phase request and acknowledge pair joins u_regs and the dsp side, each
+through a two-flop synchronizer. The command (load, tap write or swap), every
+control word, the active-set bit and the tap address and data are held stable
+from the request until the acknowledge is seen, so the dsp side takes them as
+qualified data. A load copies every control word and the active-set bit. The
+pclk side has three states: down (the dsp side is in reset), reload (a load
+after the dsp side came up, or after an APB reset) and ready. DSP_READY is 1
+only in ready.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Macro
+     - Count
+     - Contents
+   * - u_blk
+     - fakeregfile_64x64
+     - 2
+     - four 32-word half-block slots, two samples a word
+   * - u_fft
+     - fakeregfile_32x46
+     - 2
+     - the 32-deep commutator, one lane each
+   * - u_eq
+     - fakeram7_64x28
+     - 4
+     - sets A and B, low and high bins
+   * - u_ifft
+     - fakeregfile_32x46
+     - 2
+     - the 32-deep commutator, one lane each
+   * - u_rbuf
+     - fakeregfile_64x64
+     - 1
+     - two 32-word banks, two points a word
+
+No address is read and written in the same cycle, and a delay line reads one
+cycle ahead of its write. Every macro output is registered before any logic,
+and address and control come straight from flops. Each macro sits behind a
+wrapper, and the project has its own behavioural model of each (the kit ships
+none that matches the pins). The macros have typical-corner Liberty only, so
+their timing is an estimate and is derated by 10%.
+
+Scan
+----
+
+There are 16 chains: 14 on dsp_clk, 1 on dac_clk and 1 on pclk. No chain
+crosses a domain, and the dsp_clk chains are within 5% of each other in length.
+Flops are swapped for scan flops after the floorplan and stitched by location
+after global placement. Controller and synchronizer flops stay out of the
+chains. ``scan_en`` is buffered as a tree.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle at 54% utilization (cells and macros over the
+core). Samples enter on the west edge, the DAC port and dac_clk sit on the east
+edge (north half), and APB and scan on the north edge. dsp_clk and scan_clk sit
+side by side at the middle of the north edge, with the dsp_clk controller right
+below them, because in shift mode every dsp_clk sink is clocked from the
+scan_clk pin and the insertion cap holds in all three modes.
+
+Data flows west to east: u_blk at the west edge, then u_fft, u_eq in the
+middle, u_ifft, u_rbuf, u_clip and u_rchk, and u_dfifo at the east edge by the
+DAC pins. u_regs sits under the north edge. Macros are flush with the core edge
+with their pins facing the logic that uses them. Routing and supply use M1 to
+M7, with power pins on M7.
+
+The outline starts from the cell area per unit at the first synthesis, with
+scan flops, as recorded in the run records. At about 0.125 um2 a cell and 1,462
+um2 of macros, 52,000 cells give about 174 x 109 um.
+
+Insertion and skew
+------------------
+
+At SS, in every mode, the clock must reach every sink (macro clock pins
+included) within 350 ps of its port, with at most 80 ps of skew. The budget is
+80 ps for the mux and root gate, 100 ps for the trunk, 140 ps for the unit
+trees and 30 ps of margin. Clock-path cells are SLVT (counted in the 35% SLVT
+cap), and the trunk runs on M6 and M7 with a double-width, double-spacing rule.
+
+Sign-off
+--------
+
+The design is one flat level, so there is no timing across a hierarchy to
+check. Sign-off covers the three modes at the SS, TT and FF corners.
