@@ -8,6 +8,8 @@
     "rtl/txeq_regfile_64x64.sv",
     "rtl/txeq_regfile_32x46.sv",
     "rtl/txeq_ram_64x28.sv",
+    "rtl/txeq_booth_code.sv",
+    "rtl/txeq_mul_cs.sv",
     "rtl/txeq_blk.sv",
     "rtl/txeq_fft.sv",
     "rtl/txeq_eq.sv",
@@ -24,29 +26,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "dsp_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "dac_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "dsp_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "dac_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "dsp_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "dsp_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "dac_rst_n", "active": "low", "sync": false},
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "dac_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "txeq_tb",
-    "files": ["tb/txeq_tb.sv"],
+    "files": [
+      "tb/txeq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/txeq_model.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_32x46", "fakeram7_64x28"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_32x46",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/txeq_func.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/txeq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
