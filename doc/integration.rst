@@ -63,12 +63,21 @@ Tester timing
      - static through shift and capture
    * - resets in test mode
      - driven from the ports, synchronizers bypassed
+   * - dsp_rst_n and dac_rst_n in shift and capture
+     - held high
 
 After ``scan_en`` falls, each controller closes its root gates, switches its
 mux to the functional clock, gives exactly two functional pulses and closes
 the gates again, all within about 10 dsp_clk cycles. After ``scan_en`` rises it
 switches back to scan_clk with the gates closed and opens them. The 20 ns
 leaves time for both sequences and for the synchronizers.
+
+In test mode the reset ports also reset the clock controllers, which clears the
+mux select and the gate enables on the same edge. A reset pulse during shift or
+capture can therefore cut a pulse, so the tester must hold dsp_rst_n and
+dac_rst_n high from the first shift to the last capture. The controller
+simulation shows a shift pulse cut to 1.78 ns and one capture pulse lost when
+this is broken.
 
 Resets
 ------
