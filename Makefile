@@ -1,0 +1,114 @@
+# txeq build
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+LAYOUT_THREADS ?= 8
+LAYOUT_DIR := $(PROJECT_ROOT)/build/flow
+RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/base
+REPORTS := $(LAYOUT_DIR)/reports/asap7/txeq/base
+STAMPS := $(LAYOUT_DIR)/stamps
+LAYOUT_CONFIG := $(PROJECT_ROOT)/flow/config.mk
+FLOW_SDC := $(PROJECT_ROOT)/constraints/txeq_func.sdc
+PLACED_DEF := $(RESULTS)/3_place.def
+PICTURE := $(LAYOUT_DIR)/placed.png
+MACRO_NAMES := $(shell sed -n 's/^export MACRO_NAMES = //p' $(LAYOUT_CONFIG))
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin, and SDF and ICG cells enter only by hand.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+  WORK_HOME=$(LAYOUT_DIR) NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+  SYNTH_NETLIST_FILES=$(SYN_NETLIST) SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# Write the digest of a stage's inputs, touching the stamp only when the
+# content changes, so that a stage is redone on new content and not on new dates
+define digest
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) has new inputs"; fi
+endef
+
+.PHONY: FORCE floorplan place picture early check-floorplan ci clean-layout
+
+FORCE:
+
+# Synthesis
+SYNTH_INPUTS = $(PROJECT_ROOT)/design.json $(TOOLS_DIR)/synth.tcl $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
+
+$(STAMPS)/synth.sum: FORCE
+	$(call digest,$(SYNTH_INPUTS))
+
+$(SYN_NETLIST): $(STAMPS)/synth.sum
+	$(MAKE) --no-print-directory synth
+
+# Floorplan: outline, pins, macros, scan swap, taps and grid
+FLOORPLAN_INPUTS = $(SYN_NETLIST) $(FLOW_SDC) $(LAYOUT_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,floorplan.py \
+  pins.tcl macros.tcl scan_swap.tcl pdn.tcl)
+
+$(STAMPS)/floorplan.sum: FORCE $(SYN_NETLIST)
+	$(call digest,$(FLOORPLAN_INPUTS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	python3 flow/floorplan.py --netlist $(SYN_NETLIST) --config $(LAYOUT_CONFIG) --out $(LAYOUT_DIR)/outline.mk
+	$(LAYOUT) do-yosys do-1_synth do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Placement: global placement, scan stitching, repair and detailed placement
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+$(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb
+	$(call digest,$(PLACE_INPUTS))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(LAYOUT) do-place
+
+# Export the placed layout for the checks and the picture
+$(PLACED_DEF): $(RESULTS)/3_place.odb
+	$(LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_def \
+	  LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_DEF=$@
+
+# Fail on an unconstrained endpoint, an unmatched constraint, an illegal
+# macro or an open supply, and report slack at the slow corner. The stamp is
+# only written once the checks pass, so a failure shows again on every run.
+CHECK_INPUTS = $(RESULTS)/3_place.odb $(FLOW_SDC) $(PROJECT_ROOT)/flow/check_place.tcl
+
+$(STAMPS)/check.sum: FORCE $(RESULTS)/3_place.odb
+	$(call digest,$(CHECK_INPUTS))
+
+$(STAMPS)/check.pass: $(STAMPS)/check.sum
+	@rm -f $@
+	$(LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check
+	@touch $@
+
+$(PICTURE): $(PLACED_DEF) $(PROJECT_ROOT)/flow/picture.tcl
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$@ MACRO_NAMES="$(MACRO_NAMES)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads $(LAYOUT_THREADS) $(PROJECT_ROOT)/flow/picture.tcl
+
+place: $(PLACED_DEF) $(PICTURE) $(STAMPS)/check.pass
+
+picture: $(PICTURE)
+
+# Early sign-off of the constraints and taps on the placed layout
+early: $(PLACED_DEF)
+	signoff run signoff/txeq.toml --early $(PLACED_DEF) --out $(LAYOUT_DIR)/early
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(LAYOUT_CONFIG)
+
+# Run the checks that CI holds the design to
+ci:
+	bash scripts/ci.sh
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects $(STAMPS) \
+	  $(LAYOUT_DIR)/outline.mk $(PICTURE) $(LAYOUT_DIR)/early
