@@ -1,0 +1,64 @@
+# Tool commands
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(TOOLS_DIR)/..)
+FFT_POINTS ?= 128
+
+# Synthesis
+SYN_THREADS ?= 4
+SYN_DIR ?= $(PROJECT_ROOT)/build/syn/n$(FFT_POINTS)
+SYN_NETLIST = $(SYN_DIR)/txeq.v
+SYN_CELLS = $(SYN_DIR)/cells.txt
+SYN_CMD = gatesyn $(TOOLS_DIR)/synth.tcl -root $(PROJECT_ROOT) -out $(SYN_DIR) \
+          -points $(FFT_POINTS) -threads $(SYN_THREADS)
+
+# Router, also for the layout flow
+PNR_THREADS ?= 4
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+OR_ARGS ?= -no_splash
+PNR_CMD = $(OPENROAD_EXE) -exit -no_init $(OR_ARGS) -threads $(PNR_THREADS)
+
+# Simulator
+SIM_DIR ?= $(PROJECT_ROOT)/build/sim
+SIM_SEED ?= 1
+SIM_TEST ?= workload
+SIM_THREADS ?= 4
+SIM_FILES = $(SIM_DIR)/files.f
+SIM_CMD = poppy sim -f $(SIM_FILES) --top txeq_tb --seed $(SIM_SEED) \
+          --threads $(SIM_THREADS) +test=$(SIM_TEST)
+
+# Equivalence checker
+# It refuses inputs reached through a link or lying in its working folder, so it runs in the real
+# parent of the synthesis folder.
+EQUIV_JOB = $(notdir $(SYN_DIR))/equiv.yaml
+EQUIV_CMD = eqcheck --config $(EQUIV_JOB)
+
+.PHONY: synth sdc-check sim equiv
+
+synth:
+	@mkdir -p $(SYN_DIR)
+	( $(SYN_CMD); echo $$? > $(SYN_DIR)/synth.rc ) 2>&1 | tee $(SYN_DIR)/synth.log
+	@exit $$(cat $(SYN_DIR)/synth.rc)
+
+sdc-check:
+	@mkdir -p $(SYN_DIR)/sdc
+	@failed=""; for mode in func shift capture; do \
+	  SDC_MODE=$$mode SDC_NETLIST=$(SYN_NETLIST) $(PNR_CMD) -log $(SYN_DIR)/sdc/$$mode.log \
+	    $(PROJECT_ROOT)/constraints/check_modes.tcl > /dev/null || failed="$$failed $$mode"; \
+	  grep '^check:\|^Warning:\|^worst\|^tns\|^\[WARNING STA\|^\[ERROR' $(SYN_DIR)/sdc/$$mode.log; \
+	  if grep -q '^\[WARNING STA\|^\[ERROR' $(SYN_DIR)/sdc/$$mode.log; then failed="$$failed $$mode"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sdc-check: failed in$$failed"; exit 1; fi; echo "sdc-check: all modes clean"
+
+sim:
+	@mkdir -p $(SIM_DIR)
+	cd $(PROJECT_ROOT) && python3 -c 'import json, glob; d = json.load(open("design.json")); \
+	  models = sorted(glob.glob("model/cells/*.sv") + glob.glob("model/macros/*.sv")); \
+	  print("\n".join(d["files"] + models + d["bench"]["files"]))' > $(SIM_FILES)
+	cd $(PROJECT_ROOT) && ( $(SIM_CMD); echo $$? > $(SIM_DIR)/sim.rc ) 2>&1 | tee $(SIM_DIR)/sim.log
+	@exit $$(cat $(SIM_DIR)/sim.rc)
+
+equiv:
+	@test -f $(SYN_DIR)/$(notdir $(EQUIV_JOB)) || { echo "equiv: run make synth first"; exit 1; }
+	cd $(realpath $(SYN_DIR)/..) && ( $(EQUIV_CMD); echo $$? > $(SYN_DIR)/equiv.rc ) 2>&1 | tee $(SYN_DIR)/equiv.log
+	@exit $$(cat $(SYN_DIR)/equiv.rc)
