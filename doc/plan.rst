@@ -215,10 +215,12 @@ cycle, accumulate and clamp together:
    lambda_b = clamp(lambda_(b-1) + ((P_b - PEAK_LIMIT) >>> MU_SHIFT), 0, LAMBDA_MAX)
    T_(b+2)  = max(CLIP_BASE - lambda_b, 0)
 
-lambda starts at 0, and blocks 0 and 1 use CLIP_BASE. A two-entry queue holds the
-thresholds: each update pushes one, and each block's first point at the clip
-takes one. The queue gives T for block b+2 whether block b+1 has been updated
-before block b+2 starts (after a gap) or not (back-to-back blocks).
+lambda starts at 0, so blocks 0 and 1 use CLIP_BASE. A two-entry queue holds
+lambda: each update pushes one value, and each block's first point at the clip
+takes one and forms T from the CLIP_BASE of that moment. The queue gives
+block b+2 the multiplier of block b whether block b+1 has been updated before
+block b+2 starts (after a gap) or not (back-to-back blocks), and a new
+CLIP_BASE reaches every block that starts after it arrives.
 
 DAC FIFO
 --------

@@ -295,16 +295,23 @@ class Recheck:
         """Datapath reset."""
         self.history = [(0, 0)] * 3
         self.lam = 0
-        self.queue = deque([self.clip_base, self.clip_base])
+        self.queue = deque([0, 0])
+
+    def threshold_of(self, lam):
+        return max(self.clip_base - lam, 0)
 
     @property
     def thresholds(self):
-        """Queued thresholds, head first."""
-        return list(self.queue)
+        """Queued thresholds, head first, at the present CLIP_BASE."""
+        return [self.threshold_of(lam) for lam in self.queue]
 
     def next_threshold(self):
-        """Pop the threshold for the block entering the clip."""
-        return self.queue.popleft()
+        """Pop the threshold for the block entering the clip.
+
+        The queue holds lambda, and CLIP_BASE is applied when the block
+        starts, so a new CLIP_BASE reaches the next block.
+        """
+        return self.threshold_of(self.queue.popleft())
 
     def filter_point(self, point):
         taps = [point] + self.history
@@ -325,7 +332,7 @@ class Recheck:
             peak = max(peak, (re * re + im * im) >> 16)
         step = (peak - self.peak_limit) >> self.mu_shift
         self.lam = min(max(self.lam + step, 0), self.lambda_max)
-        self.queue.append(max(self.clip_base - self.lam, 0))
+        self.queue.append(self.lam)
         return peak, self.lam
 
 

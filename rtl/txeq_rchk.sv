@@ -284,18 +284,18 @@ module txeq_rchk (
     end
   end
 
-  // Queue the next thresholds
-  logic [14:0] next_thr;
+  // Queue the multiplier for two blocks on
+  // The queue holds lambda, not the threshold, so that a CLIP_BASE reload
+  // reaches every block that starts after it, the first two after reset too.
   logic [14:0] queue [2];
   logic [1:0]  count;
 
-  assign next_thr = (clip_base > lambda) ? clip_base - lambda : 15'd0;
-  assign thr = queue[0];
+  assign thr = (clip_base > queue[0]) ? clip_base - queue[0] : 15'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue[0] <= clip_base;
-      queue[1] <= clip_base;
+      queue[0] <= '0;
+      queue[1] <= '0;
       count <= 2'd2;
     end else begin
       case ({clip_first, push})
@@ -305,18 +305,18 @@ module txeq_rchk (
         end
         2'b01: begin
           if (count == 2'd0) begin
-            queue[0] <= next_thr;
+            queue[0] <= lambda;
           end else begin
-            queue[1] <= next_thr;
+            queue[1] <= lambda;
           end
           count <= count + 1'b1;
         end
         2'b11: begin
           if (count == 2'd2) begin
             queue[0] <= queue[1];
-            queue[1] <= next_thr;
+            queue[1] <= lambda;
           end else begin
-            queue[0] <= next_thr;
+            queue[0] <= lambda;
           end
         end
         default: begin
