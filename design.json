@@ -75,7 +75,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=dr1",
+      "+test=dr2",
+      "+test=dr3",
+      "+test=dr4",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=framing",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",
