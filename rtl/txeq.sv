@@ -1,7 +1,7 @@
 // txeq top level
 
 module txeq #(
-  parameter int FFT_POINTS = 128
+  parameter int FFT_POINTS = 64
 ) (
   input  logic        dsp_clk,
   input  logic        dac_clk,
@@ -108,7 +108,9 @@ module txeq #(
     .dac_rst_in_dsp (dac_rst_in_dsp)
   );
 
-  txeq_regs u_regs (
+  txeq_regs #(
+    .FFT_POINTS (FFT_POINTS)
+  ) u_regs (
     .pclk          (clk_apb),
     .prst          (apb_rst),
     .paddr         (apb_paddr),

@@ -65,7 +65,7 @@ module txeq_clkctl (
   );
 
   txeq_reset_sync u_apb_rst_sync (
-    .clk       (pclk),
+    .clk       (clk_apb),
     .rst_n_in  (apb_presetn),
     .test_mode (test_mode),
     .rst_n_out (apb_rst_n_sync)
@@ -103,7 +103,7 @@ module txeq_clkctl (
   // dsp_clk controller
   logic       dsp_scan_en;
   ctl_state_t dsp_state;
-  logic       dsp_sel_scan;
+  logic       dsp_scan_select;
   logic       dsp_test_open;
 
   txeq_sync u_dsp_scan_en_sync (
@@ -114,9 +114,9 @@ module txeq_clkctl (
 
   always_ff @(posedge dsp_clk) begin
     if (dsp_rst || !test_mode) begin
-      dsp_state     <= CTL_FUNC;
-      dsp_sel_scan  <= 1'b0;
-      dsp_test_open <= 1'b0;
+      dsp_state       <= CTL_FUNC;
+      dsp_scan_select <= 1'b0;
+      dsp_test_open   <= 1'b0;
     end else begin
       case (dsp_state)
         CTL_FUNC: begin
@@ -124,7 +124,7 @@ module txeq_clkctl (
         end
         CTL_HOLD: begin
           if (dsp_scan_en) begin
-            dsp_sel_scan <= 1'b1;
+            dsp_scan_select <= 1'b1;
             dsp_state    <= CTL_SWITCH_SCAN;
           end
         end
@@ -139,7 +139,7 @@ module txeq_clkctl (
           end
         end
         CTL_CLOSE: begin
-          dsp_sel_scan <= 1'b0;
+          dsp_scan_select <= 1'b0;
           dsp_state    <= CTL_SWITCH_FUNC;
         end
         CTL_SWITCH_FUNC: begin
@@ -165,6 +165,15 @@ module txeq_clkctl (
   logic aon_en;
   logic unit_en;
   logic eq_en;
+
+  // Retime the select to the falling edge, so the mux never switches on the
+  // edge that launches its own domain. Zero-delay simulation otherwise lets
+  // the gated flops see the new values of flops on the port clock.
+  logic dsp_sel_scan;
+
+  always_ff @(negedge dsp_clk) begin
+    dsp_sel_scan <= dsp_scan_select;
+  end
 
   txeq_clock_mux u_dsp_mux (
     .clk0    (dsp_clk),
@@ -222,7 +231,7 @@ module txeq_clkctl (
   // dac_clk controller
   logic       dac_scan_en;
   ctl_state_t dac_state;
-  logic       dac_sel_scan;
+  logic       dac_scan_select;
   logic       dac_test_open;
 
   txeq_sync u_dac_scan_en_sync (
@@ -233,9 +242,9 @@ module txeq_clkctl (
 
   always_ff @(posedge dac_clk) begin
     if (dac_rst || !test_mode) begin
-      dac_state     <= CTL_FUNC;
-      dac_sel_scan  <= 1'b0;
-      dac_test_open <= 1'b0;
+      dac_state       <= CTL_FUNC;
+      dac_scan_select <= 1'b0;
+      dac_test_open   <= 1'b0;
     end else begin
       case (dac_state)
         CTL_FUNC: begin
@@ -243,7 +252,7 @@ module txeq_clkctl (
         end
         CTL_HOLD: begin
           if (dac_scan_en) begin
-            dac_sel_scan <= 1'b1;
+            dac_scan_select <= 1'b1;
             dac_state    <= CTL_SWITCH_SCAN;
           end
         end
@@ -258,7 +267,7 @@ module txeq_clkctl (
           end
         end
         CTL_CLOSE: begin
-          dac_sel_scan <= 1'b0;
+          dac_scan_select <= 1'b0;
           dac_state    <= CTL_SWITCH_FUNC;
         end
         CTL_SWITCH_FUNC: begin
@@ -282,6 +291,13 @@ module txeq_clkctl (
   // dac_clk root gate
   logic dac_clk_muxed;
   logic dac_en;
+
+  // Retime the select as on dsp_clk
+  logic dac_sel_scan;
+
+  always_ff @(negedge dac_clk) begin
+    dac_sel_scan <= dac_scan_select;
+  end
 
   txeq_clock_mux u_dac_mux (
     .clk0    (dac_clk),

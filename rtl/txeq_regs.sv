@@ -1,6 +1,8 @@
 // Control registers
 
-module txeq_regs (
+module txeq_regs #(
+  parameter int FFT_POINTS = 64
+) (
   // APB side
   input  logic        pclk,
   input  logic        prst,
@@ -56,7 +58,9 @@ module txeq_regs (
   logic [6:0]  hold_tap_addr;
   logic [27:0] hold_tap_data;
 
-  txeq_regs_apb u_regs_apb (
+  txeq_regs_apb #(
+    .FFT_POINTS (FFT_POINTS)
+  ) u_regs_apb (
     .pclk            (pclk),
     .prst            (prst),
     .paddr           (paddr),

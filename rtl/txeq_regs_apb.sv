@@ -1,6 +1,8 @@
 // APB register file and request side
 
-module txeq_regs_apb (
+module txeq_regs_apb #(
+  parameter int FFT_POINTS = 64
+) (
   input  logic        pclk,
   input  logic        prst,
   // verilator lint_off UNUSEDSIGNAL
@@ -98,7 +100,7 @@ module txeq_regs_apb (
   assign sel_peak_limit   = word_index == 10'd6;
   assign sel_mu_shift     = word_index == 10'd7;
   assign sel_coef         = word_index[9:2] == 8'd2;
-  assign sel_tap          = paddr[11:9] == 3'b010;
+  assign sel_tap          = paddr[11:9] == 3'b010 && 32'(paddr[8:2]) < FFT_POINTS;
   assign sel_control_word = sel_ctrl | sel_clip_base | sel_lambda_max | sel_peak_limit
                           | sel_mu_shift | sel_coef;
   assign sel_valid        = sel_control_word | sel_swap | sel_status | sel_tap;

@@ -24,16 +24,19 @@ result() {
     fi
 }
 
-# Run one bench in both simulators
+# Run one bench in both simulators, with an optional parameter NAME=VALUE
 run_bench() {
     name=$1
     top=$2
-    shift 2
+    parameter=$3
+    shift 3
+    define=""
+    [ "$parameter" != "-" ] && define="-G$parameter"
 
     echo "== $name: Verilator"
     work="$build/verilator_$name"
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j "$threads" \
-        --top-module "$top" -Mdir "$work" -o sim "$@" > "$work.log" 2>&1 \
+        $define --top-module "$top" -Mdir "$work" -o sim "$@" > "$work.log" 2>&1 \
         && "$work/sim" > "$work.run.log" 2>&1
     status=$?
     grep -E "PASS|FAIL" "$work.run.log" 2>/dev/null | tail -n 1
@@ -42,7 +45,11 @@ run_bench() {
 
     echo "== $name: simulator"
     log="$build/sim_$name.log"
-    "$root/tools/unit_sim.sh" "$build/sim_$name" "$top" "$@" > "$log" 2>&1
+    if [ "$parameter" = "-" ]; then
+        "$root/tools/unit_sim.sh" "$build/sim_$name" "$top" "$@" > "$log" 2>&1
+    else
+        "$root/tools/unit_sim.sh" "$build/sim_$name" "$top" "$parameter" "$@" > "$log" 2>&1
+    fi
     status=$?
     grep -q "PASS" "$log" || status=1
     tail -n 1 "$log"
@@ -59,11 +66,13 @@ verilator --lint-only -Wall --top-module txeq_regs rtl/txeq_sync.sv rtl/txeq_reg
     rtl/txeq_regs_dsp.sv rtl/txeq_regs.sv
 result $? "txeq_regs lint"
 
-run_bench dfifo txeq_dfifo_tb rtl/txeq_sync.sv rtl/txeq_reset_sync.sv rtl/txeq_dfifo.sv \
+run_bench dfifo txeq_dfifo_tb - rtl/txeq_sync.sv rtl/txeq_reset_sync.sv rtl/txeq_dfifo.sv \
     "$here/txeq_dfifo_tb.sv"
-run_bench regs txeq_regs_tb rtl/txeq_sync.sv rtl/txeq_reset_sync.sv rtl/txeq_regs_apb.sv \
-    rtl/txeq_regs_dsp.sv rtl/txeq_regs.sv "$here/txeq_regs_tb.sv"
-run_bench clkctl txeq_clkctl_tb $cells rtl/txeq_clock_gate.sv rtl/txeq_clock_mux.sv \
+for points in 128 64; do
+    run_bench "regs_$points" txeq_regs_tb "FFT_POINTS=$points" rtl/txeq_sync.sv rtl/txeq_reset_sync.sv \
+        rtl/txeq_regs_apb.sv rtl/txeq_regs_dsp.sv rtl/txeq_regs.sv "$here/txeq_regs_tb.sv"
+done
+run_bench clkctl txeq_clkctl_tb - $cells rtl/txeq_clock_gate.sv rtl/txeq_clock_mux.sv \
     rtl/txeq_reset_sync.sv rtl/txeq_sync.sv rtl/txeq_clkctl.sv "$here/txeq_clkctl_tb.sv"
 
 # The whole top, once every unit is in place

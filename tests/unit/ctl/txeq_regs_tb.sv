@@ -1,6 +1,8 @@
 // Register block testbench
 
-module txeq_regs_tb;
+module txeq_regs_tb #(
+  parameter int FFT_POINTS = 128
+);
 
   timeunit 1ps;
   timeprecision 1ps;
@@ -52,7 +54,9 @@ module txeq_regs_tb;
   logic [11:0] coef2;
   logic [11:0] coef3;
 
-  txeq_regs dut (
+  txeq_regs #(
+    .FFT_POINTS (FFT_POINTS)
+  ) dut (
     .pclk          (pclk),
     .prst          (~prst_n),
     .paddr         (paddr),
@@ -237,7 +241,7 @@ module txeq_regs_tb;
     dsp_rst_n   = 1'b1;
     apb_presetn = 1'b1;
 
-    $display("regs: reset values and reload");
+    $display("regs: FFT_POINTS=%0d, reset values and reload", FFT_POINTS);
     check_dsp_defaults("in reset");
     wait_ready();
     read_check(12'h000, 32'h3);
@@ -296,9 +300,12 @@ module txeq_regs_tb;
     write_ok(12'h400 + 4 * 17, 32'h1abc_2def);
     if (tap_writes != 1 || taps[1][17] !== {14'h1abc, 14'h2def}) fail("tap 17 not written to set B");
     tap_delay = 20;
-    write_ok(12'h5fc, 32'h0123_0456);
-    if (tap_writes != 2 || taps[1][127] !== {14'h0123, 14'h0456}) fail("tap 127 not written to set B");
+    write_ok(12'h400 + 12'(4 * (FFT_POINTS - 1)), 32'h0123_0456);
+    if (tap_writes != 2 || taps[1][FFT_POINTS - 1] !== {14'h0123, 14'h0456}) fail("last tap not written to set B");
     tap_delay = 3;
+    if (FFT_POINTS == 64) begin
+      expect_error_within(12'h500, 32'h1, "tap write beyond the last bin");
+    end
 
     $display("regs: swap while idle");
     write_ok(12'h004, 32'h1);
