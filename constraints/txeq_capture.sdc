@@ -50,6 +50,11 @@ set_input_delay {*}$scan_outside -min 0 $apb_inputs
 set_output_delay {*}$scan_outside -max 5000 $apb_outputs
 set_output_delay {*}$scan_outside -min 0 $apb_outputs
 
+# Idle APB clock
+# pclk is no clock in capture, because its mux takes scan_clk, so it gets the scan ports' budget.
+set_input_delay {*}$scan_outside -max 5000 [get_ports pclk]
+set_input_delay {*}$scan_outside -min 0 [get_ports pclk]
+
 # Scan data
 # Bound the scan ports as asynchronous, because scan_en is low and the chains end on flops of three clocks.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {scan_in[*]}]

@@ -28,8 +28,9 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Data ports
-# Every flop but the controllers shifts on scan_clk, so all data ports are timed against it.
-set scan_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[*]}]
+# Every flop but the controllers shifts on scan_clk, so all data ports are timed against it. pclk is no
+# clock here, because its mux takes scan_clk, and it gets the same budget.
+set scan_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[*] pclk}]
 set scan_outputs [all_outputs]
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 5000 $scan_inputs
