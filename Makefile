@@ -37,7 +37,7 @@ define digest
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) has new inputs"; fi
 endef
 
-.PHONY: FORCE floorplan place picture early check-floorplan ci clean-layout
+.PHONY: FORCE floorplan place picture early check-floorplan check-size ci clean-layout
 
 FORCE:
 
@@ -104,6 +104,10 @@ early: $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(LAYOUT_CONFIG)
+
+# Refuse FFT sizes other than 64 and 128 at elaboration
+check-size:
+	bash scripts/check_sizes.sh
 
 # Run the checks that CI holds the design to
 ci:

@@ -18,14 +18,29 @@ proc fail {message} {
 }
 
 # Find endpoints that no constraint reaches
+# check_setup also lists an endpoint whose only path starts at a port bounded
+# by set_max_delay (the scan inputs), so each listed pin is timed alone and
+# counts only when no bound reaches it.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock
 set setup_text [sta::redirect_string_end]
-set unconstrained [regexp -all -line {^\s+\S+/\S+$} $setup_text]
-if {[string trim $setup_text] != ""} {
+set listed [regexp -all -inline -line {^\s+\S+/\S+$} $setup_text]
+set unconstrained 0
+foreach pin $listed {
+  set pin [string trim $pin]
+  sta::redirect_string_begin
+  report_checks -to [get_pins $pin] -format end
+  set path_text [sta::redirect_string_end]
+  if {![regexp {\((MET|VIOLATED)\)} $path_text]} {
+    incr unconstrained
+    fail "endpoint $pin has no constraint"
+  }
+}
+set other [regsub -all -line {^\s+\S+/\S+$} $setup_text ""]
+if {[regexp {\S} [regsub -all -line {^.*(unconstrained endpoints|Warning: There).*$} $other ""]]} {
   fail "timing setup is incomplete:\n$setup_text"
 }
-puts "check: $unconstrained unconstrained or unclocked pins"
+puts "check: [llength $listed] endpoints listed by check_setup, $unconstrained without any bound"
 
 # Find object queries in the constraints that match nothing
 set sdc [open $::env(SDC_FILE)]

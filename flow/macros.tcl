@@ -75,7 +75,7 @@ put_macro [lindex $blk 1] $core_left [expr {$core_middle_y + $channel / 2.0}] MY
 
 # Put the forward transform delay memories beside its commutator
 set fft [find_macros u_fft fakeregfile_32x46 2]
-set spans [list [put_pair $fft [expr {$core_left + 0.21 * $core_width}] $core_bottom]]
+set spans [list [put_pair $fft [expr {$core_left + 0.19 * $core_width}] $core_bottom]]
 
 # Put the tap memories in the middle, set A on the south edge and set B on
 # the north edge, ending just west of the dsp_clk controller and its halo.
