@@ -37,7 +37,7 @@ define digest
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) has new inputs"; fi
 endef
 
-.PHONY: FORCE floorplan place picture early check-floorplan check-size ci clean-layout
+.PHONY: FORCE floorplan place picture readme-picture early check-floorplan check-size ci clean-layout
 
 FORCE:
 
@@ -97,6 +97,14 @@ $(PICTURE): $(PLACED_DEF) $(PROJECT_ROOT)/flow/picture.tcl
 place: $(PLACED_DEF) $(PICTURE) $(STAMPS)/check.pass
 
 picture: $(PICTURE)
+
+# Small picture for the README, scaled down from the placed picture with
+# ImageMagick (Debian package imagemagick)
+README_PICTURE := $(PROJECT_ROOT)/doc/images/txeq_placed.png
+
+readme-picture: $(PICTURE)
+	@mkdir -p $(dir $(README_PICTURE))
+	/usr/bin/convert $(PICTURE) -resize 900x -colors 64 $(README_PICTURE)
 
 # Early sign-off of the constraints and taps on the placed layout
 early: $(PLACED_DEF)

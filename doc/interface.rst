@@ -128,7 +128,7 @@ A sample is taken in every dsp_clk cycle with ``s_axis_tvalid`` high. There is
 no ``tready``, and txeq never stalls the modulator. Samples offered while the
 chain is muted, or while the dsp_clk domain is in reset, are dropped.
 
-Frames of 64 cycles start at the first sample taken after the datapath starts
+Frames of 32 cycles (half the FFT size) start at the first sample taken after the datapath starts
 (reset end or unmute) and follow back to back. Inside a frame that has begun, a
 cycle with ``s_axis_tvalid`` low counts as a zero sample, so the tail of a burst
 leaves on time. A frame in which no sample was taken is skipped.
@@ -205,15 +205,17 @@ Registers
      - 11:0
      - 1024, 0, 0, 0
      - recheck FIR coefficients, signed, 1024 = 1.0
-   * - 0x400 to 0x5FC
+   * - 0x400 to 0x4FC
      - TAP[k]
      - w
      - 13:0 real, 29:16 imaginary
      -
-     - tap of bin k = (address - 0x400) / 4, written to the shadow set, reads 0
+     - tap of bin k = (address - 0x400) / 4, k from 0 to 63, written to the
+       shadow set, reads 0
 
-Unused bits read 0 and are ignored on write. Any other address ends with
-``apb_pslverr`` high, reads 0 and changes nothing.
+Unused bits read 0 and are ignored on write. Any other address, the tap
+addresses 0x500 to 0x5FC included, ends with ``apb_pslverr`` high, reads 0 and
+changes nothing. The RTL built at 128 points takes TAP[k] up to 0x5FC.
 
 Transfer timing
 ---------------
@@ -240,7 +242,7 @@ Transfer timing
      - ends with ``apb_pslverr`` within 4 pclk cycles, nothing written
    * - write SWAP with REQUEST = 1
      - ``apb_pready`` stays low until the swap has taken effect (under 10 pclk
-       cycles during traffic, a few when idle or muted)
+       cycles during traffic, about 5 when idle or muted)
      - ends with ``apb_pslverr`` within 4 pclk cycles, no swap
 
 When requests meet on one resource, the outcome is as follows.
@@ -272,7 +274,7 @@ Programming sequence
 Out of reset the chain is muted and bypassed with set A active. To start it:
 
 1. Wait for STATUS.DSP_READY.
-2. Write the 128 taps (they go to set B, the shadow set).
+2. Write the 64 taps (they go to set B, the shadow set).
 3. Write SWAP with 1, so set B becomes active.
 4. Write the clip and recheck settings.
 5. Clear EQ_BYPASS and MUTE, in one CTRL write.

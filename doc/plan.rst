@@ -27,10 +27,13 @@ points move every cycle.
    APB --> u_regs (pclk) ==== request/acknowledge ====> dsp-side copies, taps, swap
    u_clkctl: clock muxes, root gates, controllers and reset synchronizers
 
-The FFT size ``FFT_POINTS`` (N) is a parameter of the RTL. It is 128 in this
-design. The RTL also builds at 64, and any other value stops elaboration,
-because 256 cannot meet the latency limit (see `Latency`_). Below, H = N/2 is
-the half-block length.
+The FFT size ``FFT_POINTS`` (N) is a parameter of the RTL. It is 64 in this
+design, so a frame and a block output are 32 samples. The RTL also builds at
+128, and any other value stops elaboration, because 256 cannot meet the
+latency limit (see `Latency`_). 64 was chosen at the first synthesis because it
+comes nearest the planned 52,000 placed cells (see `Size`_). Below, H = N/2 is
+the half-block length. The rules are written for any N, and the widths and
+memory sizes are given for N = 64.
 
 Number formats
 --------------
@@ -95,7 +98,7 @@ in which it was accepted, or would have been for a padded point. That number is
 the latency L, and it is the same for every sample.
 
 Storage uses two fakeregfile_64x64. Half f is written to macro f mod 2, slot
-(f >> 1) mod 2 (32 words each). A word holds two consecutive samples (sample 2i
+(f >> 1) mod 2 (H/2 words each, so 16 of each 32-word slot are used). A word holds two consecutive samples (sample 2i
 in bits 23:0, sample 2i+1 in bits 55:32), so one word is written every two
 cycles. Block f is read in bit-reversed order, two points a cycle: at cycle m
 (0 to H-1) with j the bit reversal of m over log2(H) bits, word j >> 1 is read
@@ -123,13 +126,13 @@ For each group start k0 (step m) and j from 0 to hm-1, with w = W^(j N/m):
 
 For w = 1 and w = -j the rule is exact, so those butterflies have no
 multiplier. The output at cycle p is (X[p], X[p+H]) in natural order. The width
-after stage s is 17+s bits. That is 23 bits after stage 6, which is what the
-32-deep delay holds, and 24 bits at the output. The bound sum(|x|) * 16 * 2^s
-stays inside each width even for full-scale complex input, so no stage
-saturates.
+after stage s is 17+s bits, and the output is carried in 24 bits. The bound
+sum(|x|) * 16 * 2^s stays inside each width even for full-scale complex input,
+so no stage saturates.
 
-The commutator delays are 1, 2, 4, 8 and 16 in flops, and 32 in the two
-fakeregfile_32x46 (one per lane, 23-bit I and Q a word).
+The commutator delays are 1, 2, 4 and 8 in flops, and H/2 = 16 in the two
+fakeregfile_32x46 (one per lane, 23-bit I and Q a word, 16 of the 32 words
+used).
 
 Equalizer
 ---------
@@ -165,8 +168,8 @@ shift sh = 2 at the first stage, 0 at the last and 1 in between:
 
 Every stage but the last saturates its outputs to 23 bits, and the last stage
 (w = 1, no shift) gives 24 bits. The shifts add up to the 1/N of the inverse
-transform for N = 128 (1/4 and five times 1/2). The 32-deep delay holds the
-first stage's outputs in the two fakeregfile_32x46, then 16 down to 1 in flops.
+transform (1/4 and log2(N)-2 times 1/2). The H/2-deep delay holds the first
+stage's outputs in the two fakeregfile_32x46, then H/4 down to 1 in flops.
 The output at cycle m is (y[j], y[j+H]) with j the bit reversal of m.
 
 Rate buffer
@@ -175,8 +178,8 @@ Rate buffer
 u_rbuf keeps lane 1 (y[H] to y[N-1], the valid points of overlap-save) and
 drops lane 0. Each point is converted to ``sat16(rnd(y, 2))`` and written at
 its natural position with the bit mask of one fakeregfile_64x64 (two points a
-word, real part in the low 16 bits of each half). The macro holds two 32-word
-banks, one a block. Reads take one word every two cycles and give one point a
+word, real part in the low 16 bits of each half). The macro holds two banks,
+one a block. Reads take one word every two cycles and give one point a
 cycle in natural order. They start as soon as the bit-reversed write order
 allows, so a block is read while the next one is written to the other bank.
 
@@ -390,7 +393,7 @@ active.
 A swap takes effect in any cycle in which u_eq is not processing a block, and
 otherwise at the first point of the next block. So a swap on a muted chain,
 before the first block, or while the sample stream has stopped ends within a
-few pclk cycles. During traffic it waits at most one block (57 ns) plus the
+few pclk cycles. During traffic it waits at most one block (28 ns at 64 points) plus the
 synchronizers, under 10 pclk cycles in all.
 
 Crossing
@@ -418,11 +421,11 @@ Memories
    * - u_blk
      - fakeregfile_64x64
      - 2
-     - four 32-word half-block slots, two samples a word
+     - four half-block slots, two samples a word
    * - u_fft
      - fakeregfile_32x46
      - 2
-     - the 32-deep commutator, one lane each
+     - the H/2-deep commutator, one lane each
    * - u_eq
      - fakeram7_64x28
      - 4
@@ -430,11 +433,11 @@ Memories
    * - u_ifft
      - fakeregfile_32x46
      - 2
-     - the 32-deep commutator, one lane each
+     - the H/2-deep commutator, one lane each
    * - u_rbuf
      - fakeregfile_64x64
      - 1
-     - two 32-word banks, two points a word
+     - two banks, two points a word
 
 No address is read and written in the same cycle, and a delay line reads one
 cycle ahead of its write. Every macro output is registered before any logic,

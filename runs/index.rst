@@ -1,0 +1,65 @@
+Runs
+====
+
+Every run that decided something, with its record. Timing is at SS (0.63 V,
+100 C) against 888.9 ps with 25 ps uncertainty and 5% derates. Before the
+clock tree, clocks are ideal and hold is not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Core area (um2)
+     - Record
+   * - 01
+     - 9f308e5
+     - synthesis, 128 and 64 points
+     - -216 (no wires, no repair)
+     -
+     -
+     -
+     -
+     - 92,177 and 75,834
+     -
+     - first synthesis and the FFT size
+   * - 02a
+     - before dd03262
+     - placement, 128 points
+     - -1.7
+     - -1.7
+     - not judged
+     - 0 congested cells
+     - not routed
+     - 95,237
+     - 31,200
+     - first placements
+   * - 02b
+     - 6969c02, in part
+     - placement, 64 points
+     - -15.3
+     - -15.3
+     - not judged
+     - 0 congested cells
+     - not routed
+     - 77,790
+     - 25,862
+     - first placements
+   * - 02c
+     - cf9bd81
+     - placement, 64 points
+     - 0.0
+     - 0.0
+     - not judged
+     - 0 congested cells
+     - not routed
+     - 77,290
+     - 25,793
+     - first placements
