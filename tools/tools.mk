@@ -2,7 +2,7 @@
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT ?= $(abspath $(TOOLS_DIR)/..)
-FFT_POINTS ?= 128
+FFT_POINTS ?= 64
 
 # Synthesis
 SYN_THREADS ?= 4
@@ -33,7 +33,16 @@ SIM_CMD = poppy sim -f $(SIM_FILES) --top txeq_tb --seed $(SIM_SEED) \
 EQUIV_JOB = $(notdir $(SYN_DIR))/equiv.yaml
 EQUIV_CMD = eqcheck --config $(EQUIV_JOB)
 
-.PHONY: synth sdc-check sim equiv
+# Equivalence of the placed netlist
+# The netlist is written beside the placed DEF, so the DEF is the target that brings it up to date.
+EQUIV_THREADS ?= 4
+EQUIV_DIR ?= $(PROJECT_ROOT)/build/eq/n$(FFT_POINTS)
+PLACED_LAYOUT = $(PROJECT_ROOT)/build/flow/results/asap7/txeq/base/3_place.def
+PLACED_NETLIST ?= $(PLACED_LAYOUT:.def=.v)
+EQUIV_PLACE_CMD = bash $(TOOLS_DIR)/equiv_place.sh $(PROJECT_ROOT) $(PLACED_NETLIST) $(EQUIV_DIR) \
+                  $(SYN_DIR)/stages $(FFT_POINTS) $(EQUIV_THREADS)
+
+.PHONY: synth sdc-check sim equiv equiv-synth
 
 synth:
 	@mkdir -p $(SYN_DIR)
@@ -58,7 +67,12 @@ sim:
 	cd $(PROJECT_ROOT) && ( $(SIM_CMD); echo $$? > $(SIM_DIR)/sim.rc ) 2>&1 | tee $(SIM_DIR)/sim.log
 	@exit $$(cat $(SIM_DIR)/sim.rc)
 
-equiv:
-	@test -f $(SYN_DIR)/$(notdir $(EQUIV_JOB)) || { echo "equiv: run make synth first"; exit 1; }
+equiv: $(PLACED_LAYOUT)
+	@mkdir -p $(EQUIV_DIR)
+	( $(EQUIV_PLACE_CMD); echo $$? > $(EQUIV_DIR).rc ) 2>&1 | tee $(EQUIV_DIR).log
+	@exit $$(cat $(EQUIV_DIR).rc)
+
+equiv-synth:
+	@test -f $(SYN_DIR)/$(notdir $(EQUIV_JOB)) || { echo "equiv-synth: run make synth first"; exit 1; }
 	cd $(realpath $(SYN_DIR)/..) && ( $(EQUIV_CMD); echo $$? > $(SYN_DIR)/equiv.rc ) 2>&1 | tee $(SYN_DIR)/equiv.log
 	@exit $$(cat $(SYN_DIR)/equiv.rc)
