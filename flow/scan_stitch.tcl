@@ -117,10 +117,23 @@ proc stitch {chain flops} {
       $output connect $net
     }
   }
+
+  # Gate the chain end with test_mode, so scan_out stays at 0 in func mode as
+  # in the RTL instead of showing datapath flops that have no reset
+  set last [lindex $flops end 0]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [port_net test_mode]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
   $bterm disconnect
-  $bterm connect $net
+  $bterm connect $gated
   if {$old != "NULL"} {
     remove_unloaded $old
   }
@@ -255,5 +268,6 @@ foreach item $roots {
 }
 global_connect
 set_dont_touch [get_cells scan_en_*]
+set_dont_touch [get_cells scan_out_gate_*]
 set_dont_touch [get_nets scan_en_*]
 puts "scan: scan_en drives [llength $roots] root, [llength $trunks] trunk and [llength $leaves] leaf buffers"

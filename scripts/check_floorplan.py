@@ -397,7 +397,8 @@ def main():
                 master = components.get(inst, {}).get("master", "")
                 if pin == "SI" and SCAN_FLOP.match(master):
                     found.append(("flop", inst))
-                elif PASS_THROUGH.match(master) and directions[master].get(pin) == "INPUT":
+                elif (PASS_THROUGH.match(master) or (inst.startswith("scan_out_gate_") and pin == "A")) \
+                        and directions[master].get(pin) == "INPUT":
                     output = [name for name, direction in directions[master].items() if direction == "OUTPUT"]
                     if output and (inst, output[0]) in pin_net:
                         stack.append(pin_net[(inst, output[0])])
