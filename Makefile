@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
+include flow/sim_checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -73,7 +74,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(LAYOUT) do-place
 
 # Export the placed layout for the checks and the picture
-$(PLACED_DEF): $(RESULTS)/3_place.odb
+$(PLACED_DEF): $(RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/write_def.tcl
 	$(LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_def \
 	  LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_DEF=$@
 
@@ -124,3 +125,4 @@ ci:
 clean-layout:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects $(STAMPS) \
 	  $(LAYOUT_DIR)/outline.mk $(PICTURE) $(LAYOUT_DIR)/early
+include flow/back_end.mk
