@@ -1,0 +1,42 @@
+#!/bin/bash
+# Netlist and RTL runs in poppy
+# Arguments: WORKDIR TOP TESTBENCH SOURCE [+plusargs]
+# SOURCE is a netlist, or the word rtl for the sources of design.json.
+set -euo pipefail
+root=$(realpath "$(dirname "$0")/..")
+mkdir -p "$1"
+workdir=$(realpath "$1")
+top=$2
+testbench=$(realpath "$3")
+source=$4
+shift 4
+threads=${SIM_THREADS:-4}
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+files=$workdir/files.f
+options=(--top "$top" --timescale 1ps/1ps --seed 1 --threads "$threads" --build-threads "$threads"
+  --cache "$workdir/cache")
+
+# List the RTL and its cell models
+if [ "$source" = rtl ]; then
+  echo "netlist_sim: RTL of design.json"
+  python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
+    "$root" > "$files"
+  ls "$root"/model/cells/*.sv >> "$files"
+else
+  # Map every cell onto its RVT name, because the kit ships RVT models only
+  # and the LVT and SLVT cells have the same functions
+  echo "netlist_sim: netlist $(realpath "$source")"
+  sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' "$source" > "$workdir/netlist.v"
+  ls "$platform"/verilog/stdcell/asap7sc7p5t_*_RVT_*.v > "$files"
+  echo "$workdir/netlist.v" >> "$files"
+  options+=(-nospecify)
+fi
+
+# Add the macro models and the testbench
+ls "$root"/model/macros/*.sv >> "$files"
+echo "$testbench" >> "$files"
+
+# Compile and run
+echo "netlist_sim: poppy sim --top $top in $workdir"
+cd "$workdir"
+exec poppy sim -f "$files" "${options[@]}" "$@"
