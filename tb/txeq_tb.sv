@@ -4,7 +4,8 @@
 
 module txeq_tb;
 
-  localparam int H = 64;
+  localparam int FFT_POINTS = 64;
+  localparam int H = FFT_POINTS / 2;
   localparam int WORDS = 1 << 18;
   localparam int LATENCY_LIMIT = 360;
   localparam int MAX_PAUSES = 64;
@@ -13,6 +14,7 @@ module txeq_tb;
   localparam int WRITE_BOUND = 10;
   localparam int REFUSE_BOUND = 4;
   localparam int APB_TIMEOUT = 2000;
+  localparam int SWAP_ROUNDS = 2;
   localparam real RESET_NS = 100.0;
 
   // Register map
@@ -310,9 +312,9 @@ module txeq_tb;
   // Firmware steps
   task automatic load_taps(int table_index);
     apb_burst = 1'b1;
-    for (int k = 0; k < 2 * H; k++) begin
-      if (k == 2 * H - 1) apb_burst = 1'b0;
-      apb_write(TAP0 + 12'(4 * k), mem[table_base + 2 * H * table_index + k]);
+    for (int k = 0; k < FFT_POINTS; k++) begin
+      if (k == FFT_POINTS - 1) apb_burst = 1'b0;
+      apb_write(TAP0 + 12'(4 * k), mem[table_base + FFT_POINTS * table_index + k]);
     end
   endtask
 
@@ -871,7 +873,7 @@ module txeq_tb;
     max_write_cycles = 0;
     load_taps(1);
     swap_sets();
-    note($sformatf("muted load of 128 taps and a swap, longest transfer %0d pclk cycles", max_write_cycles));
+    note($sformatf("muted load of %0d taps and a swap, longest transfer %0d pclk cycles", FFT_POINTS, max_write_cycles));
     set_ctrl(cfg, 1'b0);
     dsp_cycles(16);
     stream(1, "set A with table 1 after the muted load");
@@ -925,7 +927,7 @@ module txeq_tb;
     int max_swaps;
     int swaps;
     int covered;
-    bit offsets [H];
+    int offsets [H];
     longint request [MAX_SWAPS];
     longint done [MAX_SWAPS];
     longint window_end;
@@ -947,11 +949,11 @@ module txeq_tb;
     note("periodic stream with swaps at every request offset");
     start_segment(0);
     wait (drv_started);
-    for (int o = 0; o < H; o++) offsets[o] = 1'b0;
+    for (int o = 0; o < H; o++) offsets[o] = 0;
     covered = 0;
     swaps = 0;
     while (covered < H && swaps < max_swaps) begin
-      // First pclk edge ahead whose offset is not covered yet; every offset recurs within 256 edges
+      // First pclk edge ahead whose offset still lacks a round; every offset recurs within 256 edges
       first_frame = drv_cycle / H + 1;
       first_edge = seg_t0 + longint'(first_frame) * H * period_ps;
       if (first_edge < now_ps() + 20000) first_edge = now_ps() + 20000;
@@ -960,7 +962,7 @@ module txeq_tb;
       chosen = first_edge;
       for (longint e = first_edge; e < window_end; e += 10000) begin
         offset = int'(((e - seg_t0) / period_ps) % H);
-        if (!offsets[offset]) begin
+        if (offsets[offset] < SWAP_ROUNDS) begin
           chosen = e;
           break;
         end
@@ -972,13 +974,13 @@ module txeq_tb;
       request[swaps] = apb_t_setup;
       done[swaps] = apb_t_done;
       apb_write(TAP0 + 12'(4 * param(1 + 2 * swaps)), param(2 + 2 * swaps));
-      if (!offsets[offset]) covered++;
-      offsets[offset] = 1'b1;
+      offsets[offset]++;
+      if (offsets[offset] == SWAP_ROUNDS) covered++;
       swaps++;
     end
-    note($sformatf("%0d swaps cover %0d of %0d request offsets, longest transfer %0d pclk cycles",
-                   swaps, covered, H, max_write_cycles));
-    if (covered < H) fail($sformatf("only %0d request offsets were reached", covered));
+    note($sformatf("%0d swaps cover %0d of %0d request offsets %0d times each, longest transfer %0d pclk cycles",
+                   swaps, covered, H, SWAP_ROUNDS, max_write_cycles));
+    if (covered < H) fail($sformatf("only %0d request offsets were reached %0d times", covered, SWAP_ROUNDS));
     dsp_cycles(4 * H);
     drv_stop = 1'b1;
     wait (!drv_busy);
@@ -1009,7 +1011,7 @@ module txeq_tb;
 
   task automatic run_dr3();
     int cfg;
-    int offsets [5] = '{0, 17, 33, 48, 63};
+    int offsets [5] = '{0, H / 4 + 1, H / 2 + 1, 3 * H / 4, H - 1};
     cfg = 0;
     power_up(RESET_NS + 20.0);
     configure(cfg, 0);
@@ -1025,7 +1027,7 @@ module txeq_tb;
       mute(cfg, $sformatf("mute at offset %0d", offsets[m]));
       wait (!drv_busy);
       if (m == 2) begin
-        for (int k = 0; k < 40; k++) apb_write(TAP0 + 12'(4 * k), mem[table_base + 2 * H + k]);
+        for (int k = 0; k < 40; k++) apb_write(TAP0 + 12'(4 * k), mem[table_base + FFT_POINTS + k]);
         note("40 taps of table 1 written to the shadow set while muted");
       end
       dsp_cycles(300);
@@ -1342,13 +1344,22 @@ module txeq_tb;
     logic [31:0] value;
     int refusals;
     logic [31:0] status;
-    logic [11:0] bad [10] = '{12'h00C, 12'h030, 12'h034, 12'h03C, 12'h100, 12'h3FC, 12'h600, 12'h7FC, 12'h800, 12'hFFC};
+    logic [11:0] bad [12] = '{12'h00C, 12'h030, 12'h034, 12'h03C, 12'h100, 12'h3FC, TAP0 + 12'(4 * FFT_POINTS),
+                              12'h5FC, 12'h600, 12'h7FC, 12'h800, 12'hFFC};
     cfg = 0;
     tap = param(0);
     value = param(1);
     power_up(RESET_NS + 20.0);
     configure(cfg, 0);
     load_taps(1);
+
+    // Tap writes past the last bin are refused and must leave both sets alone, which
+    // the blocks of table 0 before the swap and of table 1 after it show
+    for (int k = FFT_POINTS; k < 128; k++) begin
+      apb(1'b1, TAP0 + 12'(4 * k), {2'b0, 14'h2000 ^ 14'(k), 2'b0, 14'h1FFF ^ 14'(3 * k)});
+      if (apb_err !== 1'b1) fail($sformatf("write to TAP[%0d] at 0x%03h ended without PSLVERR", k, TAP0 + 12'(4 * k)));
+    end
+    note($sformatf("writes to TAP[%0d] to TAP[127] refused", FFT_POINTS));
     set_ctrl(cfg, 1'b0);
     dsp_cycles(16);
 
@@ -1437,6 +1448,13 @@ module txeq_tb;
     set_ctrl(2, 1'b0);
     dsp_cycles(16);
     stream(1, "full-scale input");
+
+    // Clipped products next to a DAC rounding step
+    set_ctrl(3, 1'b1);
+    configure(3, 3);
+    set_ctrl(3, 1'b0);
+    dsp_cycles(16);
+    stream(2, "clip products next to a rounding step");
   endtask
 
   // Scan controls seen from the ports
@@ -1505,8 +1523,12 @@ module txeq_tb;
     dsp_cycles(16);
     reads_since_clear = 0;
     start_segment(0);
-    wait (drv_started);
-    wait (mon_delivered >= 5 * H);
+
+    // Enter test mode only after the last sample is taken, because samples offered in test
+    // mode are lost. The pipeline then still holds about a latency of output to shift out.
+    wait (!drv_busy);
+    if (mon_done || H * mon_blocks - mon_delivered < 64)
+      fail($sformatf("only %0d outputs left in the pipeline for the scan steps", H * mon_blocks - mon_delivered));
     @(negedge scan_free);
     #1.0;
     scan_manual = 1'b1;

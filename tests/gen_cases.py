@@ -6,19 +6,22 @@ import pathlib
 import random
 import sys
 
+import numpy
+
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 sys.path.insert(0, str(ROOT / "model"))
 
 import txeq_model  # noqa: E402
 
-N = 128
+N = 64
 H = N // 2
 FORMAT = 1
 
 # Empty frames before a pause, longer than the latency limit, so that no block is
 # still ahead of the equalizer when the testbench swaps sets with the stream stopped
-DRAIN = 6 * H
+LATENCY_LIMIT = 360
+DRAIN = H * (LATENCY_LIMIT // H + 1)
 
 # Stimulus word codes
 SAMPLE, IDLE, SYNC, REPEAT = 0, 1, 2, 3
@@ -48,6 +51,56 @@ def run_segment(cycles, config, taps):
     for sample in stream.outputs:
         blocks.setdefault(sample.frame, []).append(pack(sample.dac_i, sample.dac_q))
     return sorted(blocks.items()), stream.blocks
+
+
+def clip_inputs(cycles, config, taps):
+    """16-bit points at the clip input, which do not depend on the clip settings."""
+    stream = txeq_model.Stream(N, txeq_model.Settings(taps_a=list(taps), bypass=bool(config["bypass"])), trace=True)
+    for valid, word in cycles:
+        stream.accept(valid, word if valid else 0)
+    stream.flush()
+    return numpy.array([point for record in stream.blocks for point in record.trace["points"]], dtype=numpy.int64)
+
+
+def rounding_phase(points, threshold):
+    """Per point and part, the clipped product plus the DAC rounding offset, modulo one DAC step.
+
+    Unclipped points give -1. A phase of 0 or 1 lies just above a rounding step, and
+    2^18 - 2 or 2^18 - 1 just below it, so an error of two in the product moves the DAC word.
+    """
+    power = points[:, 0] * points[:, 0] + points[:, 1] * points[:, 1]
+    exponent = (numpy.frexp(numpy.maximum(power, 1).astype(numpy.float64))[1] - 1) >> 1
+    mantissa = (power << (30 - 2 * exponent)) >> 24
+    table = numpy.array(txeq_model.rsqrt_table())
+    reciprocal = table[numpy.clip(mantissa - txeq_model.RSQRT_FIRST, 0, len(table) - 1)]
+    gain = numpy.minimum(65535, (threshold * reciprocal) >> exponent)
+    phase = (points * gain[:, None] + (5 << 15)) % (1 << 18)
+    return numpy.where((power > threshold * threshold)[:, None], phase, -1)
+
+
+def dc_points(level_re, level_im, tap):
+    """Clip input of a block whose samples all equal the level, where only bin 0 carries power."""
+    spectrum = [16 * N * level_re, 16 * N * level_im]
+    values = [(spectrum[0] * tap[0] - spectrum[1] * tap[1] + 2048) >> 12,
+              (spectrum[0] * tap[1] + spectrum[1] * tap[0] + 2048) >> 12]
+    shifts = [2] + [1] * (N.bit_length() - 3) + [2]
+    for shift in shifts:
+        values = [(value + (1 << (shift - 1))) >> shift for value in values]
+    return numpy.stack(values, axis=-1)
+
+
+def boundary_levels(tap, threshold, count, seed):
+    """DC levels whose clipped products sit next to a rounding step, count of each kind."""
+    rng = numpy.random.default_rng(seed)
+    kinds = {(part, below): [] for part in (0, 1) for below in (False, True)}
+    while any(len(found) < count for found in kinds.values()):
+        levels = rng.integers(-2048, 2048, size=(1 << 16, 2))
+        phase = rounding_phase(dc_points(levels[:, 0], levels[:, 1], tap), threshold)
+        for (part, below), found in kinds.items():
+            hits = (phase[:, part] >= (1 << 18) - 2) if below else ((phase[:, part] >= 0) & (phase[:, part] < 2))
+            for index in numpy.flatnonzero(hits)[:count - len(found)]:
+                found.append((int(levels[index, 0]), int(levels[index, 1])))
+    return [level for found in kinds.values() for level in found]
 
 
 def block_output(old, new, config, taps, bypass):
@@ -313,8 +366,10 @@ def compose(stim, config, tables, plan):
     return blocks
 
 
-def window(frame, center, before=7, after=5):
-    return center - before <= frame < center + after
+# Frames around a register write in traffic whose blocks may show either value, with the
+# margins in cycles so that they hold the same time at every block size
+def window(frame, center, before=448, after=320):
+    return center - before // H <= frame < center + after // H
 
 
 # Limiter settings with a multiplier that moves between its clamps
@@ -333,12 +388,12 @@ def workload():
     taps = pre_emphasis(delay=0.3, tilt=0.5)
     case.taps(taps)
 
-    # Alternate loud and quiet stretches so that the multiplier both rises and falls
-    frames = 168
+    # Alternate loud and quiet stretches so that the multiplier both rises and falls.
+    # Lengths are in samples, whatever the block size, to keep the throughput window.
     samples = []
-    for part in range(frames // 24):
+    for part in range(14):
         rms = 700 if part % 2 == 0 else 260
-        samples += noise(24 * H, rms, seed=100 + part)
+        samples += noise(768, rms, seed=100 + part)
     stim = Stim().samples(samples)
     blocks, records = run_segment(stim.cycles, config, taps)
     case.segment(stim, single(blocks))
@@ -361,16 +416,16 @@ def dr1():
     case.param(37, tap_word(-3000, 2500))
 
     for number, table in enumerate((0, 1)):
-        stim = Stim().samples(noise(8 * H, 500, seed=200 + number))
+        stim = Stim().samples(noise(512, 500, seed=200 + number))
         blocks, _ = run_segment(stim.cycles, config, tables[table])
         case.segment(stim, single(blocks))
 
     # Table 1, swap to table 0 while stopped, load table 2 and swap while stopped
-    stim = Stim().samples(noise(6 * H, 500, seed=210)).idle(DRAIN).sync(1, pause=True)
+    stim = Stim().samples(noise(384, 500, seed=210)).idle(DRAIN).sync(1, pause=True)
     second = stim.frames
-    stim.samples(noise(6 * H, 500, seed=211)).idle(DRAIN).sync(2, pause=True)
+    stim.samples(noise(384, 500, seed=211)).idle(DRAIN).sync(2, pause=True)
     third = stim.frames
-    stim.samples(noise(6 * H, 500, seed=212))
+    stim.samples(noise(384, 500, seed=212))
 
     def plan(frame):
         return ([(1, 0)] if frame < second else [(0, 0)] if frame < third else [(2, 0)]), 0
@@ -411,7 +466,7 @@ def dr2():
             shadow[index] = value
     for step in range(swaps):
         assert templates[step][1] != templates[step + 1][1]
-    stim = Stim().samples(first).samples(second).repeat(2 * H, 450)
+    stim = Stim().samples(first).samples(second).repeat(2 * H, 57600 // (2 * H))
     case.periodic_segment(stim, templates)
     print(f"  {swaps + 1} tap states, {stim.frames} frames of stimulus")
     case.write()
@@ -427,13 +482,13 @@ def dr3():
     for table in tables:
         case.taps(table)
 
-    stim = Stim().samples(noise(6 * H, 700, seed=400)).sync(1, pause=False).samples(noise(4 * H, 700, seed=401))
+    stim = Stim().samples(noise(384, 700, seed=400)).sync(1, pause=False).samples(noise(256, 700, seed=401))
     blocks, records = run_segment(stim.cycles, config, tables[0])
     case.segment(stim, single(blocks))
     report_limiter(records, config)
     report_blocks("mute cases", blocks)
 
-    stim = Stim().samples(noise(8 * H, 500, seed=402))
+    stim = Stim().samples(noise(512, 500, seed=402))
     blocks, _ = run_segment(stim.cycles, settings(), tables[0])
     case.segment(stim, single(blocks))
     case.write()
@@ -452,13 +507,13 @@ def dr4():
 
     samples = []
     for part in range(5):
-        samples += noise(24 * H, 700 if part % 2 == 0 else 300, seed=500 + part)
+        samples += noise(1536, 700 if part % 2 == 0 else 300, seed=500 + part)
     stim = Stim().samples(samples)
     blocks, _ = run_segment(stim.cycles, config, taps)
     case.segment(stim, single(blocks))
     report_blocks("dac resets", blocks)
 
-    stim = Stim().samples(noise(12 * H, 700, seed=510))
+    stim = Stim().samples(noise(768, 1100, seed=510))
     blocks, records = run_segment(stim.cycles, harsh, taps)
     case.segment(stim, single(blocks))
     report_limiter(records, harsh)
@@ -474,7 +529,7 @@ def resets():
     taps = pre_emphasis(0.3, 0.5)
     case.taps(taps)
     case.param(21, tap_word(1234, -2345))
-    stim = Stim().samples(noise(6 * H, 700, seed=600)).sync(1, pause=False).samples(noise(4 * H, 700, seed=601))
+    stim = Stim().samples(noise(384, 700, seed=600)).sync(1, pause=False).samples(noise(256, 700, seed=601))
     blocks, _ = run_segment(stim.cycles, config, taps)
     case.segment(stim, single(blocks))
     report_blocks("reset cases", blocks)
@@ -496,24 +551,23 @@ def framing():
     seed = iter(range(710, 800))
 
     stim = Stim()
-    stim.samples(noise(100, 600, next(seed))).idle(92)
-    stim.samples(noise(100, 600, next(seed))).idle(28 + 2 * H)
+    stim.samples(noise(100, 600, next(seed))).idle_to_frame().idle(H)
+    stim.samples(noise(100, 600, next(seed))).idle_to_frame().idle(2 * H)
     stim.idle(17).samples(noise(100, 600, next(seed))).idle_to_frame().idle(H)
     gaps = [0 if rng.random() < 0.15 else 1 for _ in range(4 * H)]
     stim.samples(noise(4 * H, 600, next(seed)), gaps)
-    single_points = [(0, 0), (63, 0), None, (31, 0)]
-    for entry in single_points:
+    for point in (0, H - 1, None, H // 2 - 1):
         valid = [0] * H
-        if entry is not None:
-            valid[entry[0]] = 1
+        if point is not None:
+            valid[point] = 1
         stim.samples(noise(H, 900, next(seed)), valid)
-    stim.samples(noise(6 * H, 600, next(seed))).sync(1, pause=False)
+    stim.samples(noise(384, 600, next(seed))).sync(1, pause=False)
     bypass_on = stim.frames
-    stim.samples(noise(14 * H, 600, next(seed))).sync(2, pause=False)
+    stim.samples(noise(896, 600, next(seed))).sync(2, pause=False)
     bypass_off = stim.frames
-    stim.samples(noise(14 * H, 600, next(seed))).idle(DRAIN).sync(3, pause=True)
+    stim.samples(noise(896, 600, next(seed))).idle(DRAIN).sync(3, pause=True)
     swapped = stim.frames
-    stim.samples(noise(6 * H, 600, next(seed)))
+    stim.samples(noise(384, 600, next(seed)))
 
     def plan(frame):
         if window(frame, bypass_on):
@@ -531,16 +585,38 @@ def framing():
     # Full-scale input through taps near the 14-bit limit, to reach every saturation
     hot = settings(bypass=0, clip_base=32767)
     case.config(hot)
-    loud = [(2047, 2047)] * (2 * H) + [(-2048, -2048)] * (2 * H)
-    loud += [(2047 if n % 2 else -2048, -2048 if n % 2 else 2047) for n in range(2 * H)]
-    loud += [(2047 if (n // 5) % 2 else -2048, 2047 if (n // 3) % 2 else -2048) for n in range(2 * H)]
-    loud += noise(2 * H, 2000, seed=790)
+    loud = [(2047, 2047)] * 128 + [(-2048, -2048)] * 128
+    loud += [(2047 if n % 2 else -2048, -2048 if n % 2 else 2047) for n in range(128)]
+    loud += [(2047 if (n // 5) % 2 else -2048, 2047 if (n // 3) % 2 else -2048) for n in range(128)]
+    loud += noise(128, 2000, seed=790)
     steep = [(8191, 8191) if k in (0, H) else ((8191, 0) if k % 3 else (0, -8192)) for k in range(N)]
     case.taps(steep)
     stim = Stim().samples(loud)
     blocks, _ = run_segment(stim.cycles, hot, steep)
     case.segment(stim, single(blocks))
     report_blocks("full scale", blocks)
+
+    # Clipped products next to a DAC rounding step, on both sides and in both parts, where
+    # an error of two in a gain product shows. Each level fills two frames, so the second
+    # block carries only bin 0 and gives that point in every sample.
+    tap = (5003, 3001)
+    near = [tap] + pre_emphasis(0.3, 0.5)[1:]
+    case.taps(near)
+    rounding = settings(bypass=0, clip_base=6000)
+    case.config(rounding)
+    levels = boundary_levels(tap, rounding["clip_base"], 4, seed=792)
+    stim = Stim()
+    for level in levels:
+        stim.samples([level] * (2 * H))
+    phase = rounding_phase(clip_inputs(stim.cycles, rounding, near), rounding["clip_base"])
+    for part in (0, 1):
+        below = int(numpy.sum(phase[:, part] >= (1 << 18) - 2))
+        above = int(numpy.sum((phase[:, part] >= 0) & (phase[:, part] < 2)))
+        assert below >= 4 * H and above >= 4 * H, f"part {part}: {below} below and {above} above a rounding step"
+        print(f"  {'im' if part else 're'} products: {below} just below and {above} just above a rounding step")
+    blocks, _ = run_segment(stim.cycles, rounding, near)
+    case.segment(stim, single(blocks))
+    report_blocks("rounding steps", blocks)
     case.write()
 
 
@@ -552,7 +628,7 @@ def scan():
     case.config(config)
     taps = pre_emphasis(0.3, 0.5)
     case.taps(taps)
-    stim = Stim().samples(noise(10 * H, 500, seed=800))
+    stim = Stim().samples(noise(640, 500, seed=800))
     blocks, _ = run_segment(stim.cycles, config, taps)
     words = [w for _, block in blocks for w in block]
     for start in range(len(words)):
