@@ -253,28 +253,40 @@ its word is first on the DAC port, in dsp_clk cycles. The limit is 360.
 .. list-table::
    :header-rows: 1
 
-   * - u_blk
-     - u_fft
-     - u_eq
-     - u_ifft
-     - u_rbuf
-     - u_clip
-     - u_dfifo and output
-     - total
-   * - 66
+   * - Unit
+     - Budget at 128 points
+     - Built at 64 points
+   * - u_blk, to the block's first pair
+     - 66
+     - 33
+   * - u_fft
      - 98
+     - 45
+   * - u_eq
      - 8
+     - 7
+   * - u_ifft
      - 98
+     - 50
+   * - u_rbuf
      - 56
+     - 27
+   * - u_clip
      - 8
+     - 9
+   * - u_dfifo and output registers
      - 10
+     - 6
+   * - total
      - 344
+     - 177
 
-These are the budgets. The bench's workload run measures the total (the
-figure ``bench_latency_cycles``). u_blk and u_rbuf each wait for a bit
-reversal of about 50 cycles. At N = 256 the half-block fill (128), the two
-commutator chains (127 each) and the reorder (106) alone come to 488 cycles, so
-256 is not offered.
+The unit figures at 64 points are those of the unit benches. The total is the
+figure ``bench_latency_cycles`` of the bench's workload run (176.87 cycles,
+rounded up), which includes the phase of dac_clk. u_blk and u_rbuf each wait
+for a bit reversal, about 50 cycles at 128 points and 25 at 64. At N = 256 the
+half-block fill (128), the two commutator chains (127 each) and the reorder
+(106) alone come to 488 cycles, so 256 is not offered.
 
 Clocks and modes
 ----------------
@@ -455,6 +467,50 @@ Flops are swapped for scan flops after the floorplan and stitched by location
 after global placement. Controller and synchronizer flops stay out of the
 chains. ``scan_en`` is buffered as a tree.
 
+Size
+----
+
+The first synthesis counted the cells of each unit at both sizes, against the
+plan's estimates (run 01 in the run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - 128 points
+     - 64 points
+   * - u_fft
+     - 18,000
+     - 28,354
+     - 20,389
+   * - u_ifft
+     - 18,000
+     - 34,508
+     - 26,162
+   * - u_eq
+     - 6,000
+     - 10,368
+     - 10,361
+   * - u_clip and u_rchk
+     - 6,000
+     - 14,951
+     - 14,922
+   * - the rest
+     - 4,000
+     - 3,996
+     - 4,000
+   * - total
+     - 52,000
+     - 92,177
+     - 75,834
+
+64 points comes nearest the planned 52,000 placed cells and meets the latency
+limit with room, so the design is built at 64. Both sizes are over the
+estimate. Every product is a carry-save array whose sum and carry words are
+registered before the final add, which was needed for 888.9 ps at SS, and
+every register is kept for the equivalence checks.
+
 Floorplan
 ---------
 
@@ -471,9 +527,11 @@ DAC pins. u_regs sits under the north edge. Macros are flush with the core edge
 with their pins facing the logic that uses them. Routing and supply use M1 to
 M7, with power pins on M7.
 
-The outline starts from the cell area per unit at the first synthesis, with
-scan flops, as recorded in the run records. At about 0.125 um2 a cell and 1,462
-um2 of macros, 52,000 cells give about 174 x 109 um.
+The outline is computed by the floorplan script from the synthesized cell area
+with scan flops, taps and the 1,462 um2 of macros. The plan's first estimate
+was about 174 x 109 um for 52,000 cells. At 64 points the netlist places about
+77,300 cells, and the core comes to 203.3 x 126.9 um at 54.7% after placement
+(run 02c).
 
 Insertion and skew
 ------------------
