@@ -37,12 +37,14 @@ verdict_ok() {
 
 step model $PYTHON -m pytest -q model
 step size_check make -s check-size
-step bench verdict_ok build/ci/bench.signoff.log signoff run signoff/txeq.toml --only lock,design,bench --out build/ci/signoff-bench
+step bench verdict_ok build/ci/bench.signoff.log signoff run signoff/txeq.toml --only lock,design,bench,coverage --out build/ci/signoff-bench
 step mutants verdict_ok build/ci/mutants.signoff.log signoff run signoff/txeq.toml --only mutants --out build/ci/signoff-mutants
 step place make -s place
 step equiv make -s equiv
 step early verdict_ok build/ci/early.signoff.log make -s early
 step floorplan make -s check-floorplan
+step scan_sim make -s scan-sim
+step reset_x_sim make -s reset-x-sim
 
 if [ $failed -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
