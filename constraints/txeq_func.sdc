@@ -54,10 +54,8 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # Drop their hold checks for the same reason.
 set_false_path -hold -from [get_ports {scan_in[*]}]
-# Bound the scan outputs likewise, since the chains end on functional flops.
-set_max_delay 888.9 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# Drop the hold checks of the scan outputs too.
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# The scan outputs need no bound here: each is the chain end ANDed with
+# test_mode, which holds them at 0 in this mode.
 
 # Resets
 # The reset ports are asynchronous and are synchronized inside, so they are bounded to one fast period.

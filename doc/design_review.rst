@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan added the cases R2-1 to R2-6. Each row gives the failing case, its
-severity, the fix, the test or run that covers it and its state. A state names
-the run that showed it.
+severity, the fix, the test or run that covers it and its state. Every fix was
+in the specification and the RTL from the start. The states below are those of
+commit 424540f at 64 points: bench runs through ``signoff run --only
+design,bench``, the controller simulation through ``tools/clkctl_sim.sh``, the
+layout checks on placement run 02c.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +31,7 @@ the run that showed it.
        pending. A swap on a muted chain is immediate. During a dsp_clk reset
        tap writes and swaps end with PSLVERR within 4 pclk cycles.
      - bench run ``test=dr1``
-     - open
+     - passes: every muted tap write and the swap end within the bound, PSLVERR with dsp_rst_n held, first blocks match the new taps. The idle-power run with a tap load is not run yet
    * - DR-2
      - A swap request followed at once by a tap write lets the write land in
        the set being made active, for about two thirds of the offsets to the
@@ -37,7 +40,7 @@ the run that showed it.
      - The swap write holds ``apb_pready`` until the swap has taken effect, so
        no tap write is pending across a swap.
      - bench run ``test=dr2`` (all 64 offsets)
-     - open
+     - passes: 64 swaps cover each of the 32 offsets twice, every block after a swap uses exactly the new set
    * - DR-3
      - Mute or a dsp_clk reset returns the active-set bit and the control words
        to reset values on the dsp side only, so the chain runs on a half-loaded
@@ -47,7 +50,7 @@ the run that showed it.
        side leaves reset muted and is reloaded before it follows MUTE.
        DSP_RESET_SEEN records the reset.
      - bench run ``test=dr3``
-     - open
+     - passes: output and readback match after mute, dsp_rst_n alone and apb_presetn alone
    * - DR-4
      - A reset of one side of the DAC FIFO clears one pointer in a cycle, so
        the other side reads stale words, or replays old ones out of order.
@@ -55,7 +58,7 @@ the run that showed it.
      - Each fast reset is synchronized into the other domain, and a clear
        handshake in u_dfifo restarts both sides and primes afresh.
      - bench run ``test=dr4`` (16 pointer phases, two offsets)
-     - open
+     - passes: no word with dac_valid high is stale, repeated or seen during a reset
    * - DR-5
      - With a 5 ns budget ``scan_en`` can switch the scan mux while scan_clk is
        high, which gives a runt or an extra edge at every fast flop.
@@ -64,7 +67,7 @@ the run that showed it.
        from the root gate enables, and the mux switches only with the gates
        closed (see R2-1).
      - controller simulation and bench run ``test=scan``
-     - open
+     - passes at every in-protocol placement, out-of-protocol ones are reported (cut or stretched last shift pulse at 0.1 and 2 ns)
    * - DR-6
      - Pulse gate, mux and root gate in series with the trunk and unit trees come
        to 305 to 451 ps against the 350 ps insertion cap.
@@ -73,7 +76,7 @@ the run that showed it.
        double-width, double-spacing rule, and a stage budget of 80, 100, 140
        and 30 ps.
      - insertion and skew script at SS on the first routed layout
-     - not built yet
+     - not built yet: no clock tree in the placed design
    * - DR-7
      - With scan_clk on the north edge and the dsp_clk controller on the south
        edge, shift mode adds about 100 um of trunk to every dsp_clk sink.
@@ -81,20 +84,20 @@ the run that showed it.
      - dsp_clk and scan_clk side by side at the middle of the north edge, the
        controller beside them, dac_clk at the north end of the east edge.
      - floorplan check in CI (clock pin positions), then insertion in shift
-     - open
+     - floorplan check passes (dsp_clk and scan_clk mid-north, dac_clk at the north end of the east edge); insertion not built yet
    * - DR-8
      - FFT_POINTS = 256 needs about 600 cycles of latency against 360.
      - minor
      - FFT_POINTS is 64 or 128, and other values stop elaboration.
      - elaboration at 256 (CI), ``FIGURE latency_cycles`` at 128
-     - open
+     - passes: ``make check-size`` refuses 256 at elaboration; 64 points chosen, latency 177 cycles
    * - DR-9
      - The first outline (155 x 97 um) was about 25% too small for the cells.
      - minor
      - Start from about 174 x 109 um and size the outline from the cell area
        per unit at the first synthesis.
      - cell area per unit at the first synthesis, floorplan check at 54%
-     - open
+     - passes: cell area per unit recorded (run 01), floorplan check at 54.7% and 1.60:1
    * - R2-1
      - When scan_en changes, the mux and the root gates switch together, so two
        or three extra dsp_clk pulses or a cut pulse reach the flops.
@@ -103,7 +106,7 @@ the run that showed it.
        gates close first, the mux switches while they are closed, then they
        open.
      - controller simulation at several scan_en offsets
-     - open
+     - passes: no mux switch with a gate open at 16 phases and six offsets; a broken controller copy fails
    * - R2-2
      - A swap requested while the stream has stopped waits for a block that never
        comes and holds the APB bus.
@@ -111,7 +114,7 @@ the run that showed it.
      - A swap takes effect in any cycle in which u_eq is not processing a block,
        and otherwise at the next block's first point.
      - bench run ``test=framing`` (swap with the stream stopped)
-     - open
+     - passes: swaps with the stream stopped end in about 5 pclk cycles
    * - R2-3
      - The last samples of a burst that is not a multiple of 64 stay in the
        block builder until the next burst.
@@ -119,7 +122,7 @@ the run that showed it.
      - Frames run on a grid from the first sample, and a cycle without a sample
        inside a frame stores zero, so every frame completes on time.
      - bench run ``test=framing`` (bursts of 100 samples)
-     - open
+     - passes: bursts of 100 samples leave on time with the padded frame
    * - R2-4
      - A tap write just after a dsp_clk reset is accepted before the active-set
        bit has been reloaded, so it lands in the set that then goes active.
@@ -127,7 +130,7 @@ the run that showed it.
      - DSP_READY rises only after the reload of every control word and the
        active-set bit. Until then tap writes and swaps are refused.
      - bench run ``test=framing`` (tap write right after a dsp_clk reset)
-     - open
+     - passes: a tap write right after the dsp_clk reset ends with PSLVERR until DSP_READY
    * - R2-5
      - An APB reset alone leaves the two copies of the active-set bit and the
        control words different.
@@ -135,11 +138,11 @@ the run that showed it.
      - After an APB reset u_regs reloads the dsp side, which is muted by the
        reset values, and refuses tap writes and swaps until DSP_READY.
      - bench run ``test=dr3`` (apb_presetn alone)
-     - open
+     - passes: the APB reset alone reloads the dsp side
    * - R2-6
      - A bypass change during traffic applies in the middle of a block, which
        then matches neither response.
      - major
      - u_eq takes the bypass bit at each block's first point.
      - bench run ``test=framing`` (bypass changed during traffic)
-     - open
+     - passes: every block is wholly bypassed or wholly equalized
