@@ -164,7 +164,7 @@ proc buffer_groups {groups master_name level} {
   foreach group $groups {
     set name "scan_en_${level}_$index"
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     [$buffer findITerm Y] connect $net
     set xs [lmap item $group {lindex $item 1}]
     set ys [lmap item $group {lindex $item 2}]
