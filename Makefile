@@ -5,6 +5,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include flow/sim_checks.mk
+include flow/power.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
