@@ -2,7 +2,7 @@ include = "signoff/txeq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/txeq/base/1_synth.v"
+synth = "build/syn/n64/txeq.v"
 def = "build/flow/results/asap7/txeq/base/6_final.def"
 gds = "build/flow/results/asap7/txeq/base/6_final.gds"
 
@@ -40,3 +40,91 @@ reason = "at 64 points the stages read only the even entries of the 128-point tw
 module = "txeq_ifft"
 text = ["6'd1: twiddle_", "6'd3: twiddle_", "6'd5: twiddle_", "6'd7: twiddle_", "6'd9: twiddle_", "6'd11: twiddle_", "6'd13: twiddle_", "6'd15: twiddle_", "6'd17: twiddle_", "6'd19: twiddle_", "6'd21: twiddle_", "6'd23: twiddle_", "6'd25: twiddle_", "6'd27: twiddle_", "6'd29: twiddle_", "6'd31: twiddle_", "6'd33: twiddle_", "6'd35: twiddle_", "6'd37: twiddle_", "6'd39: twiddle_", "6'd41: twiddle_", "6'd43: twiddle_", "6'd45: twiddle_", "6'd47: twiddle_", "6'd49: twiddle_", "6'd51: twiddle_", "6'd53: twiddle_", "6'd55: twiddle_", "6'd57: twiddle_", "6'd59: twiddle_", "6'd61: twiddle_", "6'd63: twiddle_"]
 reason = "at 64 points the stages read only the even entries of the 128-point twiddle table"
+
+# Scan inserted in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The layout flow swaps the flops for scan flops, stitches 16 chains from scan_in to scan_out, ANDs each chain end with test_mode and buffers scan_en. The RTL has none of these. With scan_en at 0 every scan flop takes its functional input."
+
+# Inputs the register map ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Registers are word aligned and decoded from apb_paddr[11:2], so the byte offset is ignored."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "No register has a field above bit 29. The widest is TAP[k], whose im field ends at bit 29."
+
+# Test-mode crossings
+[[crossing]]
+scheme = "other"
+from = ["dsp_rst_n", "dac_rst_n"]
+modes = ["shift", "capture"]
+reason = "In test mode the reset synchronizers are bypassed, so these ports reset the flops and the clock controllers directly and stand in for the dsp-alive flag. The tester holds both high from the first shift to the last capture."
+
+[[crossing]]
+scheme = "other"
+from = ["apb_presetn"]
+modes = ["shift", "capture"]
+reason = "In test mode apb_presetn bypasses its synchronizer and acts as the synchronous reset of the pclk flops, which scan_clk clocks. It is then a plain test input of the scan_clk domain."
+
+[[crossing]]
+scheme = "other"
+from = ["u_clkctl.dsp_test_open", "u_clkctl.dac_test_open"]
+to = ["u_clkctl.u_gate_*.u_icg.ENA"]
+modes = ["shift"]
+reason = "The clock controllers run on the port clocks and set the root gate enables while scan_clk clocks the gates. An enable moves only a few fast cycles after the synchronized scan_en, and the tester moves scan_en while scan_clk is low and at least 20 ns before its next rising edge. The enable has therefore settled while the gate latch is transparent."
+
+# Reset bypass cell
+[[crossing]]
+scheme = "other"
+from = ["u_clkctl.u_dsp_rst_sync.stage2"]
+to = ["u_regs.u_regs_dsp.*", "u_eq.ram_ce", "u_eq.ram_we", "u_eq.tap_done", "u_eq.tap_state", "u_dfifo.wr_clear", "u_regs.u_regs_apb.u_alive_sync.stage1"]
+modes = ["shift", "capture"]
+reason = "Not a crossing. Synthesis built the test-mode bypass of the dsp reset synchronizer as one OA222 cell, (~test_mode | dsp_rst_n) & (test_mode | stage2) & (dsp_rst_n | stage2). Its last term keeps a path from stage2 that case analysis cannot close, although with test_mode at 1 the cell gives dsp_rst_n whatever stage2 is."
+
+[[crossing]]
+scheme = "other"
+from = ["dsp_rst_n"]
+to = ["u_regs.u_regs_dsp.*", "u_eq.ram_ce", "u_eq.ram_we", "u_eq.tap_done", "u_eq.tap_state", "u_dfifo.wr_clear", "u_regs.u_regs_apb.u_alive_sync.stage1"]
+modes = ["func"]
+reason = "Not a crossing. The last term of the same OA222 bypass cell keeps a path from dsp_rst_n. With test_mode at 0 the cell gives stage2 whatever dsp_rst_n is, so the dsp domain reset and the dsp-alive flag come only from the synchronizer."
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n", "dac_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "Each reset port clears a two-flop synchronizer on the clock it resets, which releases it two edges later. dsp_rst_n and dac_rst_n also have a synchronizer on the other fast clock for the far side of the DAC FIFO."
+
+# Register handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_regs_apb.req", "u_regs.u_regs_dsp.ack"]
+reason = "Four-phase request and acknowledge between pclk and dsp_clk. Each side holds its level until it sees the other side answer, so no change is missed."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkctl.u_dsp_rst_sync.stage2", "u_regs.u_regs_dsp.dp_rst"]
+reason = "The dsp-alive and muted flags are slow levels that pclk reads for the link state and STATUS."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_regs_apb.hold_*"]
+reason = "The held command, control words, active-set bit and tap word stay still from the rise of req until ack is seen. The dsp side takes them only in its idle state on the synchronized req."
+
+# DAC FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dfifo.wptr_gray", "u_dfifo.rd_cleared", "u_dfifo.wr_clear"]
+reason = "The write pointer crosses to dac_clk in Gray code. wr_clear and rd_cleared are the levels of the flush handshake, each held until the other side answers."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dfifo.mem"]
+to = ["u_dfifo.dac_i", "u_dfifo.dac_q"]
+reason = "An entry is read only after the synchronized write pointer shows it written. Writes go to the entry after the newest, which the reader cannot reach unless the FIFO overfills."
