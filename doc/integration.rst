@@ -45,6 +45,13 @@ asynchronous to each other and to pclk. The insertion delay from each fast
 clock port to every sink is at most 350 ps at SS, with at most 80 ps of skew,
 so you balance the modulator and the DAC PHY against the port.
 
+The DAC FIFO absorbs any phase between dsp_clk and dac_clk, but not a
+difference in frequency. The two PLLs must share a reference, so that the
+clocks run at exactly the same rate. The FIFO primes at four of its eight
+words and has no overflow check. A simulation of the FIFO alone with dac_clk
+0.1% slower lost 8 words after about 2,800, and with dac_clk 0.1% faster the
+FIFO ran dry and primed again, which drops ``dac_valid`` for a few cycles.
+
 Tester timing
 -------------
 
