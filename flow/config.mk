@@ -53,3 +53,38 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Back end
+# Placement is closed at SS alone. From the clock tree on, the back-end
+# targets add CORNERS = slow fast on the command line, and these lists are
+# read. The macros have a typical view only, so it serves at both corners.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The flow unsets SDC_FILE before the tree step, so the hooks that read the
+# constraints again take them from a name of their own.
+export TIMING_SDC_FILE = $(SDC_FILE)
+
+# Clock tree: SLVT buffers, one tree under each root gate
+# The trunk rule is assigned after the tree is built, so the tree builder
+# applies none of its own, and it must not copy the clock muxes. The sink
+# slew of 75 ps at SS keeps the clock pins under the 60 ps that sign-off
+# allows at TT, and the skew bound leaves 30 ps of the 80 ps to the macros
+# and the routes.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL} -max_skew 50 -max_sink_slew 75 -apply_ndr none -no_gate_clones -no_inverters
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair after the tree and at global route
+# The macros' 50 ps hold is in their Liberty. The margin covers what the
+# extracted wires take off the estimated hold slack, about 4 ps here.
+export HOLD_SLACK_MARGIN = 10
+
+# Global and detailed route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail.tcl
+
+# Finish
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/route_final.tcl

@@ -1,0 +1,69 @@
+# Back-end targets
+
+# Time both corners from the clock tree on
+BACK_END = $(LAYOUT) CORNERS="slow fast"
+
+.PHONY: cts route gds
+
+# Build the clock tree and repair timing on it
+CTS_INPUTS = $(RESULTS)/3_place.odb $(LAYOUT_CONFIG) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,cts_prepare.tcl \
+  cts_repair.tcl eco_shift.tcl route_figures.tcl) \
+  $(PROJECT_ROOT)/constraints/txeq_shift.sdc
+
+$(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb
+	$(call digest,$(CTS_INPUTS))
+
+# The functional mode is repaired in the tree step. Shift-mode hold follows
+# in a session of its own, and its database becomes 4_cts.odb.
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(BACK_END) do-4_1_cts
+	$(BACK_END) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=4_2_shift \
+	  SHIFT_SDC_FILE=$(PROJECT_ROOT)/constraints/txeq_shift.sdc
+	cp $(RESULTS)/4_2_shift.odb $@
+
+cts: $(RESULTS)/4_cts.odb
+
+# Route globally and in detail, then place the filler cells
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_ROOT)/flow/,route_global.tcl route_detail.tcl)
+
+$(STAMPS)/route.sum: FORCE $(RESULTS)/4_cts.odb
+	$(call digest,$(ROUTE_INPUTS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(BACK_END) do-route
+
+route: $(RESULTS)/5_route.odb
+
+# Report on the extracted wires and merge the GDS
+FINISH_INPUTS = $(RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/route_final.tcl
+
+$(STAMPS)/finish.sum: FORCE $(RESULTS)/5_route.odb
+	$(call digest,$(FINISH_INPUTS))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
+	$(BACK_END) do-finish
+	$(BACK_END) do-gds
+
+# Check the final layout in every mode against the clock plan's insertion
+# and skew at SS, and report its slack
+MODES := func shift capture
+CLOCK_INSERTION_LIMIT ?= 350
+CLOCK_SKEW_LIMIT ?= 80
+
+$(STAMPS)/modes.pass: $(RESULTS)/6_final.gds $(PROJECT_ROOT)/flow/route_modes.tcl
+	@rm -f $@
+	for mode in $(MODES); do \
+	  $(BACK_END) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/route_modes.tcl RUN_LOG_NAME_STEM=6_modes_$$mode LAYOUT_MODE=$$mode \
+	    MODE_SDC_FILE=$(PROJECT_ROOT)/constraints/txeq_$$mode.sdc CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	    CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) || exit 1; \
+	done
+	@touch $@
+
+# Draw the routed layout
+ROUTED_PICTURE := $(LAYOUT_DIR)/routed.png
+
+$(ROUTED_PICTURE): $(RESULTS)/6_final.gds $(PROJECT_ROOT)/flow/picture.tcl
+	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$@ MACRO_NAMES="$(MACRO_NAMES)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads $(LAYOUT_THREADS) $(PROJECT_ROOT)/flow/picture.tcl
+
+gds: $(RESULTS)/6_final.gds $(STAMPS)/modes.pass $(ROUTED_PICTURE)
