@@ -155,17 +155,26 @@ foreach bterm [$block getBTerms] {
   if {!$bare} {
     continue
   }
+  # Keep the port on its own net, which carries the port's name, and move the
+  # cells to a new inner net. Left the other way round, the netlist holds an
+  # inner net named like the port, and a netlist reader joins the two.
   set name [string map {[ _ ] {}} [$bterm getName]]_port
   set buffer [odb::dbInst_create $block $port_master $name]
-  set outer [odb::dbNet_create $block ${name}_net]
-  $bterm disconnect
-  $bterm connect $outer
+  set inner [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    set held [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inner
+    $cell setDoNotTouch $held
+  }
   if {[$bterm getIoType] == "INPUT"} {
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
