@@ -16,7 +16,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SKIP_REPORT_METRICS = 1
 
 # Netlist and constraints come from the make command line
-export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/../syn/n128/txeq.v
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/../syn/n64/txeq.v
 export SDC_FILE ?= $(FLOW_DIR)/../constraints/txeq_func.sdc
 
 # Macros
@@ -29,6 +29,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 include $(BUILD_DIR)/outline.mk
+# Outline frozen from the first full pass (run 03): 14,413 um2 of cells, taps
+# and macros after routing, at 54% utilization and 1.6:1
+export CORE_FROZEN = 206.658 129.060
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -81,6 +84,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The macros' 50 ps hold is in their Liberty. The margin covers what the
 # extracted wires take off the estimated hold slack, about 4 ps here.
 export HOLD_SLACK_MARGIN = 10
+
+# Shift paths have 10 ns of setup room, so their hold repair takes a wider
+# margin: at 10 ps the routed layout missed shift hold by 5.9 ps at FF.
+export SHIFT_HOLD_SLACK_MARGIN = 25
 
 # Global and detailed route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl

@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair hold at both corners, then legalize
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 

@@ -130,6 +130,19 @@ def main():
         rows = round(height / ROW_HEIGHT)
         tap_area = rows * (math.ceil(width / TAP_SPACING) + 2) * tap_width * tap_height
 
+    # Take the frozen outline where the settings give one
+    # The synthesized area leaves out the clock tree and repair, which added
+    # about 3% of area in the first full pass, so the outline for 54% at the
+    # routed layout is fixed from that pass.
+    frozen = settings.get("CORE_FROZEN", "").split()
+    if frozen:
+        estimate = (width, height)
+        width, height = (float(value) for value in frozen)
+        rows = round(height / ROW_HEIGHT)
+        tap_area = rows * (math.ceil(width / TAP_SPACING) + 2) * tap_width * tap_height
+        print(f"floorplan: frozen core {width:.3f} x {height:.3f} um in place of "
+              f"{estimate[0]:.3f} x {estimate[1]:.3f} um")
+
     # Report and write the outline
     used = cell_area + scan_area + tap_area + macro_area
     print(f"floorplan: {cell_count} cells, {cell_area:.1f} um2")
