@@ -39,7 +39,7 @@ define digest
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) has new inputs"; fi
 endef
 
-.PHONY: FORCE floorplan place picture readme-picture early check-floorplan check-size ci clean-layout
+.PHONY: FORCE floorplan place picture readme-picture signoff early check-floorplan check-size ci clean-layout
 
 FORCE:
 
@@ -100,13 +100,13 @@ place: $(PLACED_DEF) $(PICTURE) $(STAMPS)/check.pass
 
 picture: $(PICTURE)
 
-# Small picture for the README, scaled down from the placed picture with
+# Small picture for the README, scaled down from the routed picture with
 # ImageMagick (Debian package imagemagick)
-README_PICTURE := $(PROJECT_ROOT)/doc/images/txeq_placed.png
+README_PICTURE := $(PROJECT_ROOT)/doc/images/txeq_routed.png
 
-readme-picture: $(PICTURE)
+readme-picture: gds
 	@mkdir -p $(dir $(README_PICTURE))
-	/usr/bin/convert $(PICTURE) -resize 900x -colors 64 $(README_PICTURE)
+	/usr/bin/convert $(LAYOUT_DIR)/routed.png -resize 900x -colors 64 $(README_PICTURE)
 
 # Early sign-off of the constraints and taps on the placed layout
 early: $(PLACED_DEF)
@@ -118,6 +118,18 @@ check-floorplan: $(PLACED_DEF)
 # Refuse FFT sizes other than 64 and 128 at elaboration
 check-size:
 	bash scripts/check_sizes.sh
+
+# Rebuild to GDS and run the whole sign-off and the project's own checks.
+# The mode checks (insertion and skew per mode) run as part of gds.
+signoff: gds
+	@failed=""; \
+	signoff run signoff/txeq.toml -j $(LAYOUT_THREADS) || failed="$$failed sign-off"; \
+	for target in check-floorplan check-layout idle-ratio scan-sim reset-x-sim; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	bash tools/clkctl_sim.sh || failed="$$failed controller-simulation"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # Run the checks that CI holds the design to
 ci:

@@ -6,7 +6,7 @@ requirements and working concrete cases through it. A second reading of the
 plan added the cases R2-1 to R2-6. Each row gives the failing case, its
 severity, the fix, the test or run that covers it and its state. Every fix was
 in the specification and the RTL from the start. The states below are those of
-commit 424540f at 64 points: bench runs through ``signoff run --only
+commit 424540f at 64 points, and of run 04b for DR-6 and DR-7: bench runs through ``signoff run --only
 design,bench``, the controller simulation through ``tools/clkctl_sim.sh``, the
 layout checks on placement run 02c.
 
@@ -76,7 +76,7 @@ layout checks on placement run 02c.
        double-width, double-spacing rule, and a stage budget of 80, 100, 140
        and 30 ps.
      - insertion and skew script at SS on the first routed layout
-     - not built yet: no clock tree in the placed design
+     - passes on run 04b: at SS dsp_clk reaches 275.6 ps with 41.9 ps of skew in func and capture, dac_clk 224.6 ps, and scan_clk 302.2 ps with 57.6 ps in shift; the mux and root gate take 82 to 92 ps against their 80 ps share
    * - DR-7
      - With scan_clk on the north edge and the dsp_clk controller on the south
        edge, shift mode adds about 100 um of trunk to every dsp_clk sink.

@@ -540,7 +540,30 @@ At SS, in every mode, the clock must reach every sink (macro clock pins
 included) within 350 ps of its port, with at most 80 ps of skew. The budget is
 80 ps for the mux and root gate, 100 ps for the trunk, 140 ps for the unit
 trees and 30 ps of margin. Clock-path cells are SLVT (counted in the 35% SLVT
-cap), and the trunk runs on M6 and M7 with a double-width, double-spacing rule.
+cap), and the trunk runs on M6 and M7 with a non-default rule of double
+spacing. Double width is not legal there, because M6 and M7 take widths of
+0.032, 0.16 and 0.288 um and up, so the trunk rule uses 0.16 um.
+
+The macro clock pins hang on the register tree, each from a buffer of its own
+placed beside the pins, so that they are clocked with the registers that feed
+and read them. The mux drives the seven dsp_clk root gates directly, and the
+gate outputs come 82 to 92 ps after the port at SS, a little over the 80 ps
+share, which the trunk and unit trees make up.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6969c02, the last commit that changed ``rtl/``.
+From there on a change to the design goes in as an ECO: a script on the routed
+database, with any RTL or test change as a patch in ``eco/`` that make applies
+to a copy, under a sign-off configuration of its own with a ``[frozen]``
+table. Coverage (90% of lines and branches) runs in CI from the freeze on.
+
+The outline is frozen from the first full pass (run 03). Its routed layout held
+14,413 um2 of cells, taps and macros, of which 1,462 um2 are the 11 macros. At
+54% utilization and 1.6:1 that gives a core of 206.658 x 129.060 um (die
+210.978 x 133.380 um), which the floorplan now takes as given
+(``CORE_FROZEN``).
 
 Sign-off
 --------

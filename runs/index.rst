@@ -63,3 +63,36 @@ clock tree, clocks are ideal and hold is not judged.
      - 77,290
      - 25,793
      - first placements
+   * - 03
+     - 3d02ab8
+     - GDS
+     - +18.3 (func), +161 (shift)
+     - 0.0
+     - +5.7 at FF (capture)
+     - 0
+     - 0 router violations
+     - 80,070
+     - 25,793
+     - clock tree, routing and GDS
+   * - 04a
+     - 3d02ab8
+     - whole sign-off
+     - +21.3
+     - 0.0
+     - +6.2
+     - 0
+     - 0 router violations, DRC deck clean
+     - 80,070
+     - 25,793
+     - first whole sign-off runs
+   * - 04b
+     - e94ebfa
+     - whole sign-off, OPEN
+     - +35.3
+     - 0.0
+     - +5.5
+     - 0
+     - 0 router violations, DRC deck clean
+     - 88,359
+     - 26,671
+     - first whole sign-off runs
