@@ -29,8 +29,29 @@ ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_ROOT)/flow/,route_glob
 $(STAMPS)/route.sum: FORCE $(RESULTS)/4_cts.odb
 	$(call digest,$(ROUTE_INPUTS))
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+# The stage's own copy of the routed layout is removed, so that only the
+# repair below writes 5_route.odb.
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum
 	$(BACK_END) do-route
+	rm -f $(RESULTS)/5_route.odb
+
+# Repair the hold misses left on the extracted wires, one mode at a time
+ECO_MODES := shift func capture
+ECO_HOLD_MARGIN ?= 3
+ECO_INPUTS = $(RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/eco_route.tcl $(PROJECT_ROOT)/flow/route_figures.tcl \
+  $(foreach mode,$(ECO_MODES),$(PROJECT_ROOT)/constraints/txeq_$(mode).sdc)
+
+$(STAMPS)/eco.sum: FORCE $(RESULTS)/5_3_fillcell.odb
+	$(call digest,$(ECO_INPUTS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sum
+	input=5_3_fillcell.odb; \
+	for mode in $(ECO_MODES); do \
+	  $(BACK_END) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode LAYOUT_MODE=$$mode \
+	    ECO_INPUT=$$input ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MODE_SDC_FILE=$(PROJECT_ROOT)/constraints/txeq_$$mode.sdc || exit 1; \
+	  input=5_4_eco_$$mode.odb; \
+	done; \
+	cp $(RESULTS)/$$input $@
 
 route: $(RESULTS)/5_route.odb
 

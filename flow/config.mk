@@ -85,9 +85,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # extracted wires take off the estimated hold slack, about 4 ps here.
 export HOLD_SLACK_MARGIN = 10
 
-# Shift paths have 10 ns of setup room, so their hold repair takes a wider
-# margin: at 10 ps the routed layout missed shift hold by 5.9 ps at FF.
-export SHIFT_HOLD_SLACK_MARGIN = 25
+# Shift-mode hold repair takes the same margin. Nearly every scan link sits
+# within 25 ps of its hold limit, so a wider margin buffers all of them
+# (8,200 buffers at 25 ps against 390 at 10 ps). The few links that the
+# routed wires then push below zero are mended on the routed layout.
+export SHIFT_HOLD_SLACK_MARGIN = 10
 
 # Global and detailed route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
