@@ -17,7 +17,9 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+|\S+?)\s*;", re.M)
 CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+(\w+)\s+(\d+) flops")
-PASS_THROUGH = re.compile(r"^(BUF|HB)")
+# Timing repair after the clock tree can rebuffer a flop's output with a pair
+# of inverters, so a link may pass through inverters as well as buffers
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 OUTPUT_GATE = re.compile(r"^(BUF|HB|AND2)")
 
 
