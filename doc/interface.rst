@@ -291,3 +291,8 @@ scan_clk is low and at least 20 ns before the next scan_clk rising edge, so
 that each clock controller can close its gates, switch its mux and open them
 again. A capture gives every dsp_clk and dac_clk flop exactly two pulses at the
 functional rate, and pclk flops one scan_clk pulse.
+
+In functional mode ``scan_en`` must be held at 0 as well as ``test_mode``. The
+scan flops that the layout adds select their scan input whenever ``scan_en`` is
+1, whatever ``test_mode`` is, so a high ``scan_en`` in functional mode shifts
+the chains on the functional clocks.
