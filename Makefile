@@ -120,12 +120,18 @@ check-size:
 	bash scripts/check_sizes.sh
 
 # Rebuild to GDS and run the whole sign-off and the project's own checks.
-# The mode checks (insertion and skew per mode) run as part of gds.
+# The mode checks (insertion and skew per mode) run as part of gds, and the
+# simulations of the netlist take the routed one.
+FINAL_CHECK_DEF = $(RESULTS)/6_final.def
+
 signoff: gds
 	@failed=""; \
-	signoff run signoff/txeq.toml -j $(LAYOUT_THREADS) || failed="$$failed sign-off"; \
-	for target in check-floorplan check-layout idle-ratio scan-sim reset-x-sim; do \
+	signoff run signoff/txeq.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \
+	for target in check-floorplan check-layout idle-ratio clkctl-net-sim; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	for target in scan-sim reset-x-sim; do \
+	  $(MAKE) --no-print-directory $$target SIM_CHECK_DEF=$(FINAL_CHECK_DEF) || failed="$$failed $$target"; \
 	done; \
 	bash tools/clkctl_sim.sh || failed="$$failed controller-simulation"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
