@@ -1,7 +1,17 @@
 # Back-end targets
 
-# Time both corners from the clock tree on
-BACK_END = $(LAYOUT) CORNERS="slow fast"
+# Time both corners from the clock tree on. The GDS merge reads a run-time
+# copy of the platform's layer file, made below.
+FILL_LAYERS := $(LAYOUT_DIR)/objects/fill_layers.lyt
+BACK_END = $(LAYOUT) CORNERS="slow fast" KLAYOUT_TECH_FILE=$(FILL_LAYERS)
+
+# Stream the M5 fill to the drawn M5 layer
+# The platform's layer map has no entry for the fill shapes of the DEF, so
+# the merge would drop them without a word.
+$(FILL_LAYERS): $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
+	sed "s|'M5 : 50/0';|'M5 : 50/0';'M5.FILL : 50/0';|" $< > $@
+	grep -q "'M5.FILL : 50/0'" $@
 
 .PHONY: cts route gds
 
@@ -56,12 +66,12 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum
 route: $(RESULTS)/5_route.odb
 
 # Report on the extracted wires and merge the GDS
-FINISH_INPUTS = $(RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/route_final.tcl
+FINISH_INPUTS = $(RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/route_final.tcl $(PROJECT_ROOT)/flow/fill.json
 
 $(STAMPS)/finish.sum: FORCE $(RESULTS)/5_route.odb
 	$(call digest,$(FINISH_INPUTS))
 
-$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum $(FILL_LAYERS)
 	$(BACK_END) do-finish
 	$(BACK_END) do-gds
 

@@ -96,4 +96,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail.tcl
 
 # Finish
+# The technology LEF asks for 15% to 90% of M5 in every 20 um window, and the
+# routed layout holds 8 to 20%, so M5 gets fill. The rules keep the kit's M5
+# widths (odd multiples of 24 nm) and stay 0.48 um off every wire.
+export USE_FILL = 1
+export FILL_CONFIG = $(FLOW_DIR)/fill.json
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/route_final.tcl
