@@ -1512,11 +1512,44 @@ module txeq_tb;
     #5.0;
   endtask
 
-  task automatic run_scan();
-    int cfg;
+  // Pulse scan_clk in shift mode, one output entry a pulse
+  task automatic shift_pulses(int count, string what);
+    for (int p = 0; p < count; p++) begin
+      scan_pulse();
+      scan_advance(1, 1'b1, what);
+    end
+  endtask
+
+  // scan_en edges at set points after a scan_clk rise
+  task automatic scan_en_placements();
     real placement [5] = '{5.1, 0.1, 2.0, 4.9, 5.0};
     bit in_protocol;
+    foreach (placement[i]) begin
+      in_protocol = placement[i] > 5.0;
+
+      // Shift to capture
+      scan_en_after_rise(placement[i], 1'b0);
+      dac_cycles(100);
+      scan_advance(3, in_protocol, $sformatf("scan_en falls %0.1f ns after a shift rise", placement[i]));
+
+      // Capture to shift
+      scan_en_after_rise(placement[i], 1'b1);
+      scan_advance(0, in_protocol, $sformatf("scan_en rises %0.1f ns after a capture-mode rise", placement[i]));
+      scan_pulse();
+      scan_advance(1, in_protocol, $sformatf("first shift pulse after scan_en rose %0.1f ns after a rise", placement[i]));
+      #20.0;
+    end
+  endtask
+
+  // The shift pulses run only with +shift_pulses, which the RTL bench alone gives. In a
+  // netlist with stitched chains the same pulses shift the chains, not the datapath.
+  task automatic run_scan();
+    int cfg;
+    bit shifting;
     cfg = 0;
+    shifting = $test$plusargs("shift_pulses");
+    if (shifting) note("with shift pulses, for the RTL only");
+    else note("capture and held scan_clk only, valid on every netlist");
     power_up(RESET_NS + 20.0);
     configure(cfg, 0);
     set_ctrl(cfg, 1'b0);
@@ -1536,48 +1569,42 @@ module txeq_tb;
     scan_pos = mon_block * H + mon_k - 1;
     if (!scan_position(scan_pos)) fail("no stream position before entering test mode");
 
+    // Enter test mode before raising scan_en, because a netlist's scan flops take their scan
+    // input whenever scan_en is high and would shift on the functional clocks
+    test_mode = 1'b1;
+    #30.0;
+    scan_advance(0, 1'b0, "entering test mode");
+
     // Enter shift with scan_clk held low
     scan_en = 1'b1;
-    #5.0 test_mode = 1'b1;
-    #30.0;
-    scan_advance(0, 1'b0, "entering shift mode");
+    #25.0;
+    scan_advance(0, 1'b1, "scan_en rises after entering test mode");
     dac_cycles(200);
     scan_advance(0, 1'b1, "scan_clk held low for 200 dac_clk cycles");
-    for (int p = 0; p < 5; p++) begin
-      scan_pulse();
-      scan_advance(1, 1'b1, "shift pulse");
-    end
+    if (shifting) shift_pulses(5, "shift pulse");
     #20.0;
 
-    // Capture with scan_clk low, then back to shift
+    // Capture with scan_clk low
     scan_en = 1'b0;
     #25.0;
     scan_advance(2, 1'b1, "capture");
     dac_cycles(300);
     scan_advance(0, 1'b1, "300 dac_clk cycles after a capture");
+
+    // Pulse scan_clk in capture mode, which clocks only the pclk flops
+    scan_pulse();
+    scan_advance(0, 1'b1, "scan_clk pulse in capture mode");
+
+    // Return to shift with scan_clk low
     scan_en = 1'b1;
     #25.0;
-    for (int p = 0; p < 3; p++) begin
-      scan_pulse();
-      scan_advance(1, 1'b1, "shift pulse after capture");
-    end
-    note("shift and capture advance the DAC output by one and two entries");
-
-    // scan_en edges at set points after a scan_clk rise
-    foreach (placement[i]) begin
-      in_protocol = placement[i] > 5.0;
-
-      // Shift to capture
-      scan_en_after_rise(placement[i], 1'b0);
-      dac_cycles(100);
-      scan_advance(3, in_protocol, $sformatf("scan_en falls %0.1f ns after a shift rise", placement[i]));
-
-      // Capture to shift
-      scan_en_after_rise(placement[i], 1'b1);
-      scan_advance(0, in_protocol, $sformatf("scan_en rises %0.1f ns after a capture-mode rise", placement[i]));
-      scan_pulse();
-      scan_advance(1, in_protocol, $sformatf("first shift pulse after scan_en rose %0.1f ns after a rise", placement[i]));
-      #20.0;
+    scan_advance(0, 1'b1, "scan_en rises with scan_clk low after a capture");
+    if (shifting) begin
+      shift_pulses(3, "shift pulse after capture");
+      note("shift and capture advance the DAC output by one and two entries");
+      scan_en_placements();
+    end else begin
+      note("capture advances the DAC output by two entries, held scan_clk by none");
     end
 
     // Back to functional mode, the rest of the stream must follow in order
