@@ -34,7 +34,8 @@ reset-x-sim: $(SIM_CHECK_DEF)
 	if [ -n "$$failed" ]; then echo "reset-x-sim: failed on$$failed"; exit 1; fi; \
 	echo "reset-x-sim: no control output unknown after reset on the RTL and the netlist"
 
-# Clock controller bench on the synthesized and the routed netlist
+# Clock controller bench on the synthesized and the layout netlist, the
+# routed one unless CLKCTL_NET_FINAL names another
 CLKCTL_NET_DIR ?= $(PROJECT_ROOT)/build/clknet
 CLKCTL_NET_FINAL ?= $(PROJECT_ROOT)/build/flow/results/asap7/txeq/base/6_final.v
 CLKCTL_NET_SIM = SIM_THREADS=$(SIM_THREADS) bash $(TOOLS_DIR)/clkctl_net_sim.sh
@@ -43,10 +44,10 @@ CLKCTL_NET_SIM = SIM_THREADS=$(SIM_THREADS) bash $(TOOLS_DIR)/clkctl_net_sim.sh
 
 clkctl-net-sim:
 	@failed=""; \
-	for run in synthesized:$(SYN_NETLIST) routed:$(CLKCTL_NET_FINAL); do \
+	for run in synthesized:$(SYN_NETLIST) layout:$(CLKCTL_NET_FINAL); do \
 	  name=$${run%%:*}; \
 	  echo "clkctl-net-sim: $$name netlist"; \
 	  $(CLKCTL_NET_SIM) $${run#*:} $(CLKCTL_NET_DIR)/$$name || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "clkctl-net-sim: failed on$$failed"; exit 1; fi; \
-	echo "clkctl-net-sim: BENCH PASS on the synthesized and the routed netlist"
+	echo "clkctl-net-sim: BENCH PASS on the synthesized and the layout netlist"

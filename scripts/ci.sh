@@ -45,6 +45,7 @@ step early verdict_ok build/ci/early.signoff.log make -s early
 step floorplan make -s check-floorplan
 step scan_sim make -s scan-sim
 step reset_x_sim make -s reset-x-sim
+step clkctl_net_sim make -s clkctl-net-sim CLKCTL_NET_FINAL=$PWD/build/flow/results/asap7/txeq/base/3_place.v
 
 if [ $failed -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
