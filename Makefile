@@ -127,7 +127,7 @@ FINAL_CHECK_DEF = $(RESULTS)/6_final.def
 signoff: gds
 	@failed=""; \
 	signoff run signoff/txeq.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \
-	for target in check-floorplan check-layout idle-ratio clkctl-net-sim; do \
+	for target in check-floorplan check-layout check-density idle-ratio clkctl-net-sim; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	for target in scan-sim reset-x-sim; do \

@@ -32,3 +32,15 @@ idle-ratio:
 check-layout:
 	python3 $(PROJECT_ROOT)/scripts/check_layout.py --def $(FINAL_DEF) --config $(LAYOUT_CONFIG) \
 	  --outline $(FLOW_OUTLINE)
+
+# M5 density of the final GDS against the technology LEF. The Python must
+# have the klayout module.
+FINAL_GDS ?= $(FINAL_RESULTS)/6_final.gds
+DENSITY_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-density
+
+check-density:
+	$(DENSITY_PYTHON) $(PROJECT_ROOT)/scripts/check_density.py --gds $(FINAL_GDS) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --skip "Pad=the block has no bond pads"
