@@ -1620,8 +1620,13 @@ module txeq_tb;
     mon_timing = 1'b0;
     mon_held = {dac_q, dac_i};
     mon_holding = 1'b1;
-    mon_scan = 1'b0;
+
+    // Leave test mode with the monitor still off and turn it on at the next rising edge. A
+    // netlist gates scan_out with test_mode, and those gates can settle after the monitor
+    // has checked this falling edge.
     test_mode = 1'b0;
+    @(posedge dac_clk);
+    mon_scan = 1'b0;
     #30.0;
     scan_manual = 1'b0;
     wait (!drv_busy);
