@@ -6,8 +6,8 @@ requirements and working concrete cases through it. A second reading of the
 plan added the cases R2-1 to R2-6. Each row gives the failing case, its
 severity, the fix, the test or run that covers it and its state. Every fix was
 in the specification and the RTL from the start. The states below are those of
-commit 424540f at 64 points, and of run 04b for DR-6 and DR-7: bench runs through ``signoff run --only
-design,bench``, the controller simulation through ``tools/clkctl_sim.sh``, the
+commit 424540f at 64 points, and of run 05 for DR-5, DR-6, DR-7 and DR-9: bench runs through ``signoff run --only design,bench``, the controller
+simulation through ``tools/clkctl_sim.sh`` and ``make clkctl-net-sim``, the
 layout checks on placement run 02c.
 
 .. list-table::
@@ -66,8 +66,10 @@ layout checks on placement run 02c.
      - ``scan_en`` changes only while scan_clk is low. The capture pulses come
        from the root gate enables, and the mux switches only with the gates
        closed (see R2-1).
-     - controller simulation and bench run ``test=scan``
-     - passes at every in-protocol placement, out-of-protocol ones are reported (cut or stretched last shift pulse at 0.1 and 2 ns)
+     - controller simulation on the RTL and on the synthesized and routed
+       netlists (``make clkctl-net-sim``), bench run ``test=scan`` on every
+       netlist, and its shift part ``test=scan +shift_pulses`` on the RTL
+     - passes at every in-protocol placement on the RTL and both netlists (run 05), out-of-protocol ones are reported (a last shift pulse cut to 3.2 to 4.0 ns at 0.1 ns, and on the netlist a 1.3 ns runt or a lost pulse with scan_clk running at 7.5 ns); a netlist copy with one gate enable tied high and one with an inverted mux select both fail
    * - DR-6
      - Pulse gate, mux and root gate in series with the trunk and unit trees come
        to 305 to 451 ps against the 350 ps insertion cap.
@@ -76,7 +78,7 @@ layout checks on placement run 02c.
        double-width, double-spacing rule, and a stage budget of 80, 100, 140
        and 30 ps.
      - insertion and skew script at SS on the first routed layout
-     - passes on run 04b: at SS dsp_clk reaches 275.6 ps with 41.9 ps of skew in func and capture, dac_clk 224.6 ps, and scan_clk 302.2 ps with 57.6 ps in shift; the mux and root gate take 82 to 92 ps against their 80 ps share
+     - passes on run 05: at SS dsp_clk reaches 276.1 ps with 44.8 ps of skew in func and capture, dac_clk 225.5 ps, and scan_clk 305.2 ps with 59.0 ps in shift; the mux and root gate took 82 to 92 ps against their 80 ps share in run 04b
    * - DR-7
      - With scan_clk on the north edge and the dsp_clk controller on the south
        edge, shift mode adds about 100 um of trunk to every dsp_clk sink.
@@ -84,7 +86,7 @@ layout checks on placement run 02c.
      - dsp_clk and scan_clk side by side at the middle of the north edge, the
        controller beside them, dac_clk at the north end of the east edge.
      - floorplan check in CI (clock pin positions), then insertion in shift
-     - passes: floorplan check (dsp_clk and scan_clk mid-north, dac_clk at the north end of the east edge), and in shift every sink is within 302.2 ps of scan_clk at SS (run 04b)
+     - passes: floorplan check (dsp_clk and scan_clk mid-north, dac_clk at the north end of the east edge), and in shift every sink is within 305.2 ps of scan_clk at SS (run 05)
    * - DR-8
      - FFT_POINTS = 256 needs about 600 cycles of latency against 360.
      - minor
@@ -97,7 +99,7 @@ layout checks on placement run 02c.
      - Start from about 174 x 109 um and size the outline from the cell area
        per unit at the first synthesis.
      - cell area per unit at the first synthesis, floorplan check at 54%
-     - passes: cell area per unit recorded (run 01), floorplan check at 54.7% and 1.60:1
+     - passes: cell area per unit recorded (run 01), floorplan check at 54.7% and 1.60:1, routed layout at 54.2% and 1.601:1 (run 05)
    * - R2-1
      - When scan_en changes, the mux and the root gates switch together, so two
        or three extra dsp_clk pulses or a cut pulse reach the flops.
@@ -105,8 +107,9 @@ layout checks on placement run 02c.
      - The mux select is a register in the controller. In both directions the
        gates close first, the mux switches while they are closed, then they
        open.
-     - controller simulation at several scan_en offsets
-     - passes: no mux switch with a gate open at 16 phases and six offsets; a broken controller copy fails
+     - controller simulation at several scan_en offsets, on the RTL and on the
+       synthesized and routed netlists
+     - passes: no mux switch with a gate open at 16 phases and six offsets; on both netlists the last gate closes at least 1.33 ns before the switch and the first opens 0.44 ns after it (run 05); a broken controller copy fails
    * - R2-2
      - A swap requested while the stream has stopped waits for a block that never
        comes and holds the APB bus.

@@ -563,7 +563,40 @@ The outline is frozen from the first full pass (run 03). Its routed layout held
 14,413 um2 of cells, taps and macros, of which 1,462 um2 are the 11 macros. At
 54% utilization and 1.6:1 that gives a core of 206.658 x 129.060 um (die
 210.978 x 133.380 um), which the floorplan now takes as given
-(``CORE_FROZEN``).
+(``CORE_FROZEN``). Run 05 confirms it: its routed layout holds 14,445 um2 of
+cells, taps and macros (80,483 cells), which is 54.2% of the frozen core, and
+54% at 1.6:1 would give 206.9 x 129.3 um. The outline can therefore join the
+limits as it stands.
+
+Hold repair
+-----------
+
+Hold is repaired at FF with a 10 ps margin in the functional mode after the
+clock tree, and in shift mode in a session of its own with the shift
+constraints. Nearly every scan link (a flop's QN straight into the next SI)
+lies within 25 ps of its hold limit, because the SI pin's hold time (9.3 ps at
+FF) and the 8 ps hold uncertainty take most of the clock-to-output delay. A
+wider shift margin therefore buffers every link: 25 ps took 8,200 buffers and
+56.2% utilization in run 04, against 335 buffers at 10 ps in run 05.
+
+The routed wires then move the scan_clk skew enough to push a few links below
+zero (-5.9 ps at FF in runs 04a and 05). A hold stage on the routed layout
+mends them. It extracts the wires, reads each mode's constraints in turn
+(shift, func, capture), pads every end below a 3 ps margin, routes the touched
+nets again and puts the fillers back. In run 05 it found 12 ends in shift mode
+and left shift hold at +9.8 ps with 135 buffers, and found nothing to do in
+func and capture.
+
+Fill
+----
+
+Every row is filled with filler cells. The technology LEF asks for 15% to 90%
+of M5 in each 20 um window, and the routed layout holds only 8 to 20%, mostly
+from the supply straps, so M5 gets metal fill after routing. The fill shapes
+keep the kit's M5 widths (odd multiples of 24 nm), stay 0.48 um from every
+wire and 0.072 um from each other, and raise the thinnest window to 16%
+(``make check-density``). The kit states no density rule for the other
+layers, and its KLayout deck checks none, so they get no fill.
 
 Sign-off
 --------

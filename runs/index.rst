@@ -96,3 +96,36 @@ clock tree, clocks are ideal and hold is not judged.
      - 88,359
      - 26,671
      - first whole sign-off runs
+   * - 05a
+     - f37156b
+     - whole sign-off, routed hold repair, no fill
+     - +46.2
+     - 0.0
+     - +6.2
+     - 0
+     - 0 router violations, DRC deck clean
+     - 80,483
+     - 26,671
+     - routed hold repair, M5 fill and make signoff
+   * - 05b
+     - 89e6ee1
+     - make signoff from a clean checkout, FAIL (bench race)
+     - +46.2
+     - 0.0
+     - +6.2
+     - 0
+     - 0 router violations, DRC deck clean
+     - 80,483
+     - 26,671
+     - routed hold repair, M5 fill and make signoff
+   * - 05c
+     - 0760e48
+     - make signoff from a clean checkout, OPEN
+     - +46.2
+     - 0.0
+     - +6.2
+     - 0
+     - 0 router violations, DRC deck clean
+     - 80,483
+     - 26,671
+     - routed hold repair, M5 fill and make signoff
