@@ -78,7 +78,7 @@ layout checks on placement run 02c.
        double-width, double-spacing rule, and a stage budget of 80, 100, 140
        and 30 ps.
      - insertion and skew script at SS on the first routed layout
-     - passes on run 05: at SS dsp_clk reaches 276.1 ps with 44.8 ps of skew in func and capture, dac_clk 225.5 ps, and scan_clk 305.2 ps with 59.0 ps in shift; the mux and root gate took 82 to 92 ps against their 80 ps share in run 04b
+     - passes on run 05: at SS dsp_clk reaches 276.1 ps with 44.8 ps of skew in func and capture, dac_clk 225.5 ps, and scan_clk 305.2 ps with 59.0 ps in shift; the mux and root gate take 80.8 to 82.5 ps (111.6 ps at most from scan_clk in shift) against their 80 ps share, and the trunk and unit trees 194.8 ps at most against 240 ps
    * - DR-7
      - With scan_clk on the north edge and the dsp_clk controller on the south
        edge, shift mode adds about 100 um of trunk to every dsp_clk sink.

@@ -546,9 +546,13 @@ spacing. Double width is not legal there, because M6 and M7 take widths of
 
 The macro clock pins hang on the register tree, each from a buffer of its own
 placed beside the pins, so that they are clocked with the registers that feed
-and read them. The mux drives the seven dsp_clk root gates directly, and the
-gate outputs come 82 to 92 ps after the port at SS, a little over the 80 ps
-share, which the trunk and unit trees make up.
+and read them. The mux drives the seven dsp_clk root gates directly. The mode
+checks split each clock's insertion at SS by root gate
+(``6_MODE_stages.rpt``). In run 05 the dsp_clk gate outputs come 80.8 to 82.5
+ps after the port, a little over the 80 ps share, and in shift mode they come
+109.9 to 111.6 ps after scan_clk, whose input buffer and mux leg are longer.
+The trunk and unit trees take 167.8 to 194.8 ps against their 240 ps, so every
+clock stays within the 350 ps cap. The dac_clk gate output comes at 45.0 ps.
 
 RTL freeze
 ----------

@@ -123,3 +123,97 @@ proc report_stage_figures {stage} {
   sta::redirect_file_end
   puts "figures: report in $file_name"
 }
+
+# Return the late arrival of a clock's rising edge at a pin, or an empty
+# string where the clock does not reach it
+proc pin_late_arrival {pin clock corner} {
+  set head "($clock ^) r "
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return $late
+}
+
+# Return the sink pins under each root gate, found through the tree's
+# buffers and inverters
+proc root_gate_sinks {} {
+  set sinks [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {u_clkctl.u_gate_*.u_icg} [$inst getName]]} {
+      continue
+    }
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    set pins {}
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] != "INPUT"} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output getIoType] == "OUTPUT" && [$output getNet] != "NULL"} {
+              lappend queue [$output getNet]
+            }
+          }
+        } else {
+          lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    dict set sinks [$inst getName] $pins
+  }
+  if {[dict size $sinks] == 0} {
+    error "stages: no root gate found"
+  }
+  return $sinks
+}
+
+# Report each root gate's part of a clock's insertion at one corner: port to
+# gate output against the mux and gate share, and gate output to the sinks
+# against the share of trunk and unit trees
+proc report_clock_stages {clock corner gate_share tree_share file_name} {
+  set report [open $file_name a]
+  set over 0
+  dict for {gate pins} [root_gate_sinks] {
+    set gate_arrival [pin_late_arrival [sta::find_pin $gate/GCLK] $clock $corner]
+    if {$gate_arrival == ""} {
+      continue
+    }
+    set earliest ""
+    set latest ""
+    foreach name $pins {
+      set late [pin_late_arrival [sta::find_pin $name] $clock $corner]
+      if {$late == ""} {
+        error "stages: $clock does not reach $name under $gate"
+      }
+      if {$earliest == "" || $late < $earliest} {
+        set earliest $late
+      }
+      if {$latest == "" || $late > $latest} {
+        set latest $late
+      }
+    }
+    if {$latest == ""} {
+      error "stages: $gate drives no sink"
+    }
+    set tree [expr {$latest - $gate_arrival}]
+    set note ""
+    if {$gate_arrival > $gate_share || $tree > $tree_share} {
+      set note ", over its share"
+      incr over
+    }
+    set line [format "stages: %s at %s, %s: port to gate %.1f ps (share %s), gate to sinks %.1f to %.1f ps (share %s), %d sinks%s" \
+      $clock $corner $gate $gate_arrival $gate_share [expr {$earliest - $gate_arrival}] $tree $tree_share [llength $pins] $note]
+    puts $line
+    puts $report $line
+  }
+  close $report
+  return $over
+}

@@ -17,6 +17,18 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 
 report_stage_figures 6_$::env(LAYOUT_MODE)
 
+# Split each fast clock's insertion at SS by root gate
+# The plan gives the mux and root gate 80 ps, the trunk and unit trees 240 ps
+# and leaves 30 ps of margin. A stage over its share is reported, and the
+# limits below judge the whole.
+set stages_report $::env(REPORTS_DIR)/6_$::env(LAYOUT_MODE)_stages.rpt
+close [open $stages_report w]
+foreach clock [lmap item [all_clocks] {get_name $item}] {
+  if {$clock != "pclk"} {
+    report_clock_stages $clock slow 80 240 $stages_report
+  }
+}
+
 # Hold the fast clocks to the insertion and skew limits at SS
 # pclk is slow and has no limit of its own. Skew is the spread of the late
 # arrivals at the register and macro clock pins.
