@@ -71,6 +71,18 @@ slack checks of the sign-off command pass on the filled layout.
      - 302.2, 57.6
      - 305.2, 59.0
 
+The mode checks now split each clock's insertion by root gate (commit
+2047fbf, run on the layout of run 05c). Every dsp_clk gate output is slightly
+over the 80 ps share of mux and gate, and further in shift mode, while the
+trees leave room in theirs:
+
+.. code-block:: text
+
+   stages: dsp_clk at slow, u_clkctl.u_gate_fft.u_icg: port to gate 82.5 ps (share 80), gate to sinks 159.8 to 182.6 ps (share 240), 3828 sinks, over its share
+   stages: dsp_clk at slow, u_clkctl.u_gate_eq.u_icg: port to gate 81.2 ps (share 80), gate to sinks 173.0 to 194.8 ps (share 240), 1731 sinks, over its share
+   stages: dac_clk at slow, u_clkctl.u_gate_dac.u_icg: port to gate 45.0 ps (share 80), gate to sinks 179.5 to 180.5 ps (share 240), 40 sinks
+   stages: scan_clk at slow, u_clkctl.u_gate_fft.u_icg: port to gate 111.6 ps (share 80), gate to sinks 159.8 to 182.6 ps (share 240), 3828 sinks, over its share
+
 Sign-off runs
 -------------
 
