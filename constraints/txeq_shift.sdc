@@ -39,10 +39,15 @@ set_output_delay {*}$scan_outside -max 5000 $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
 
 # Scan enable
-# The tester moves scan_en only while scan_clk is low, so it is launched by the falling edge. The
-# controllers' synchronizers then see it as a crossing from that edge.
-set_input_delay {*}$scan_outside -clock_fall -max 0 [get_ports scan_en]
-set_input_delay {*}$scan_outside -clock_fall -min 0 [get_ports scan_en]
+# The tester moves scan_en within the scan ports' budget, anywhere from 0 to 5 ns after scan_clk rises,
+# so it is timed like the other scan inputs, setup and hold at the scan flops' SE pins included.
+set_input_delay {*}$scan_outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_en]
+# scan_en also enters the two clock controllers through their synchronizers, on dsp_clk and dac_clk. It
+# is asynchronous to them, so the bound is its 5 ns budget plus one fast period from scan_clk's edge.
+set_max_delay 5888.9 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {dsp_clk dac_clk}]
+# The synchronizers resolve whenever scan_en moves, so no hold relation holds on that crossing.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks {dsp_clk dac_clk}]
 
 # Resets
 # The reset ports are asynchronous and drive the flops directly in test mode, so they are bounded
