@@ -30,8 +30,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 include $(BUILD_DIR)/outline.mk
 # Outline frozen from the first full pass (run 03): 14,413 um2 of cells, taps
-# and macros after routing, at 54% utilization and 1.6:1
-export CORE_FROZEN = 206.658 129.060
+# and macros after routing, at 54% utilization. The die, which chip
+# integration places, is 1.6:1: 212.112 x 132.570 um, with 475 rows in a core
+# of 207.792 x 128.250 um 2.16 um inside each edge.
+export CORE_FROZEN = 207.792 128.250
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

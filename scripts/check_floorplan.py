@@ -12,8 +12,11 @@ from pathlib import Path
 # scan_en tree and the repair buffers, so 1.5 points are allowed either way.
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.5
+# The die holds the plan's 1.6:1; the core, 2.16 um inside each die edge,
+# comes to about 1.62 and is held to 1.5%.
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
+DIE_ASPECT_TOLERANCE = 0.005
+ASPECT_TOLERANCE = 0.015
 ROW_HEIGHT = 0.27
 FLUSH_TOLERANCE = 0.1
 CLOCK_PIN_GAP = 1.0
@@ -257,10 +260,16 @@ def main():
     aspect = core_width / core_height
     used = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in components.values())
     utilization = 100.0 * used / (core_width * core_height)
+    die_width = (die[2] - die[0]) / dbu
+    die_height = (die[3] - die[1]) / dbu
+    die_aspect = die_width / die_height
+    print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um, aspect {die_aspect:.3f}")
     print(f"check_floorplan: core {core_width:.3f} x {core_height:.3f} um, aspect {aspect:.3f}, "
           f"utilization {utilization:.1f}%")
+    failures.check(abs(die_aspect - ASPECT) <= ASPECT * DIE_ASPECT_TOLERANCE,
+                   f"die aspect {die_aspect:.3f}, wanted {ASPECT} within {100 * DIE_ASPECT_TOLERANCE:.1f}%")
     failures.check(abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-                   f"core aspect {aspect:.3f}, wanted {ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%")
+                   f"core aspect {aspect:.3f}, wanted {ASPECT} within {100 * ASPECT_TOLERANCE:.1f}%")
     failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                    f"utilization {utilization:.1f}%, wanted {UTILIZATION}% within {UTILIZATION_TOLERANCE} points")
 

@@ -14,8 +14,12 @@ from pathlib import Path
 # is allowed 1.5 points either way, as the placed one is.
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 1.5
+# The die is the rectangle that chip integration places, so it holds the
+# 1.6:1 of the plan. The core lies 2.16 um inside each die edge, which lifts
+# its aspect to about 1.62, so it is held to 1.5%.
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
+DIE_ASPECT_TOLERANCE = 0.005
+ASPECT_TOLERANCE = 0.015
 SLVT_LIMIT_PCT = 35.0
 ROW_HEIGHT = 0.27
 THRESHOLD_TAGS = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
@@ -145,8 +149,10 @@ def main():
     die_aspect = (die[2] - die[0]) / (die[3] - die[1])
     log(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, aspect {die_aspect:.3f}")
     log(f"core {core_width:.3f} x {core_height:.3f} um, aspect {aspect:.3f}")
+    check(abs(die_aspect - ASPECT) <= ASPECT * DIE_ASPECT_TOLERANCE,
+          f"die aspect {die_aspect:.3f}, wanted {ASPECT} within {100 * DIE_ASPECT_TOLERANCE:.1f}%")
     check(abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-          f"core aspect {aspect:.3f}, wanted {ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%")
+          f"core aspect {aspect:.3f}, wanted {ASPECT} within {100 * ASPECT_TOLERANCE:.1f}%")
 
     # Sort the components by LEF class
     counts = Counter()
@@ -194,7 +200,7 @@ def main():
     if failures:
         log(f"{len(failures)} checks failed")
         return 1
-    log(f"utilization {utilization:.2f}%, aspect {aspect:.3f}, SLVT {slvt:.1f}%: targets met")
+    log(f"utilization {utilization:.2f}%, die aspect {die_aspect:.3f}, core aspect {aspect:.3f}, SLVT {slvt:.1f}%: targets met")
     return 0
 
 
