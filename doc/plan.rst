@@ -505,17 +505,61 @@ plan's estimates (run 01 in the run records).
      - 92,177
      - 75,834
 
-64 points comes nearest the planned 52,000 placed cells and meets the latency
-limit with room, so the design is built at 64. Both sizes are over the
-estimate. Every product is a carry-save array whose sum and carry words are
-registered before the final add, which was needed for 888.9 ps at SS, and
-every register is kept for the equivalence checks.
+64 points comes nearest the first estimate and meets the latency limit with
+room, so the design is built at 64. Both sizes are well over the estimate,
+because every product is a Booth-coded carry-save array whose sum and carry
+words are registered before the final add, which 888.9 ps at SS needs, and
+every register is kept for the equivalence checks. The estimate assumed
+compact multipliers without those registers.
+
+The plan is therefore corrected to the 64-point design, unit by unit, from
+the synthesized netlist and the cells that the layout adds (run 06).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - First estimate
+     - Plan at 64 points
+     - Cause
+   * - u_fft
+     - 18,000
+     - 20,500
+     - rotators in stages 3 to 6, each a registered carry-save array, and
+       the commutator delays of 1 to 8 in flops
+   * - u_ifft
+     - 18,000
+     - 26,000
+     - rotators in stages 1 to 4 on 23 or 24 bits, saturation in every
+       stage, and the delays of 8 down to 1 in 23-bit flops
+   * - u_eq
+     - 6,000
+     - 10,500
+     - two complex tap products a cycle, eight real carry-save arrays
+   * - u_clip and u_rchk
+     - 6,000
+     - 15,000
+     - magnitude and limit on both lanes, the recheck filter's eight real
+       products, the squares for the power and the multiplier update
+   * - the rest
+     - 4,000
+     - 4,000
+     - block builder, rate buffer, DAC FIFO, registers and clock control
+   * - added in layout
+     - none
+     - 5,000
+     - clock trees, the scan_en tree, hold buffers and timing repair
+   * - total
+     - 52,000
+     - 81,000
+
+The ceiling in the specification's limits stays at 104,000 placed cells.
 
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle at 54% utilization (cells and macros over the
-core). Samples enter on the west edge, the DAC port and dac_clk sit on the east
+The die is a 1.6:1 rectangle, and the core inside it is at 54% utilization
+(cells, taps and macros over the core). Samples enter on the west edge, the DAC port and dac_clk sit on the east
 edge (north half), and APB and scan on the north edge. dsp_clk and scan_clk sit
 side by side at the middle of the north edge, with the dsp_clk controller right
 below them, because in shift mode every dsp_clk sink is clocked from the
@@ -527,11 +571,9 @@ DAC pins. u_regs sits under the north edge. Macros are flush with the core edge
 with their pins facing the logic that uses them. Routing and supply use M1 to
 M7, with power pins on M7.
 
-The outline is computed by the floorplan script from the synthesized cell area
-with scan flops, taps and the 1,462 um2 of macros. The plan's first estimate
-was about 174 x 109 um for 52,000 cells. At 64 points the netlist places about
-77,300 cells, and the core comes to 203.3 x 126.9 um at 54.7% after placement
-(run 02c).
+The floorplan script computes an outline from the synthesized cell area with
+scan flops, taps and the 1,462 um2 of macros, and then takes the frozen core
+(see `RTL freeze`_) in its place.
 
 Insertion and skew
 ------------------
@@ -564,13 +606,22 @@ to a copy, under a sign-off configuration of its own with a ``[frozen]``
 table. Coverage (90% of lines and branches) runs in CI from the freeze on.
 
 The outline is frozen from the first full pass (run 03). Its routed layout held
-14,413 um2 of cells, taps and macros, of which 1,462 um2 are the 11 macros. At
-54% utilization and 1.6:1 that gives a core of 206.658 x 129.060 um (die
-210.978 x 133.380 um), which the floorplan now takes as given
-(``CORE_FROZEN``). Run 05 confirms it: its routed layout holds 14,445 um2 of
-cells, taps and macros (80,483 cells), which is 54.2% of the frozen core, and
-54% at 1.6:1 would give 206.9 x 129.3 um. The outline can therefore join the
-limits as it stands.
+14,413 um2 of cells, taps and macros, of which 1,462 um2 are the 11 macros, so
+54% utilization needs about 26,670 um2 of core. Run 05 confirmed the area: its
+routed layout held 14,445 um2 (80,483 cells), 54.2% of the frozen core.
+
+The die is what chip integration places, so the 1.6:1 of the outline applies
+to the die and not to the core. Until run 05 the core was 1.6:1 (206.658 x
+129.060 um), which made the die 210.978 x 133.380 um, or 1.582:1, because the
+core sits 2.16 um inside each die edge to leave the pin rows free. From run 06
+the core is 207.792 x 128.250 um (3,848 sites by 475 rows) and the die
+212.112 x 132.570 um, which is 1.600:1 and 28,119.7 um2. The core area is
+0.08% smaller than before, so utilization stays at 54%, and the core's own
+aspect comes to 1.620. The floorplan takes the core as given
+(``CORE_FROZEN``), and the macros, pins and clock controllers are placed by
+their queries against it. The layout checks hold the die to 1.6:1 within 0.5%
+and the core within 1.5%, and the sign-off holds the die area to the goal of
+28,150 um2 in the specification's limits.
 
 Hold repair
 -----------
