@@ -83,7 +83,7 @@ scheme = "other"
 from = ["u_clkctl.dsp_test_open", "u_clkctl.dac_test_open"]
 to = ["u_clkctl.u_gate_*.u_icg.ENA"]
 modes = ["shift"]
-reason = "The clock controllers run on the port clocks and set the root gate enables while scan_clk clocks the gates. An enable moves only a few fast cycles after the synchronized scan_en, and the tester moves scan_en while scan_clk is low and at least 20 ns before its next rising edge. The enable has therefore settled while the gate latch is transparent."
+reason = "The clock controllers run on the port clocks and set the root gate enables while scan_clk clocks the gates. An enable moves only a few fast cycles after the synchronized scan_en. The tester moves scan_en within 5 ns of a scan_clk rising edge and gives the next rising edge no sooner than 20 ns after the change, with scan_clk low. The enable has therefore settled while the gate latch is transparent."
 
 # Reset bypass cell
 [[crossing]]
