@@ -297,7 +297,9 @@ A controller switches its mux 3 to 4 ns after a ``scan_en`` change. When
 ``scan_en`` falls within the first 2 ns of a 5 ns scan_clk high phase, the
 switch therefore ends that high phase early, after at least 3 ns. The rising
 edge of that pulse is unchanged and no other edge is added, so every flop
-still sees one scan_clk pulse.
+still sees one scan_clk pulse. When ``scan_en`` rises while scan_clk is high,
+the mux output can carry part of that high phase, but only while every root
+gate behind the mux is closed, so no gate output and no flop sees it.
 
 In functional mode ``scan_en`` must be held at 0 as well as ``test_mode``. The
 scan flops that the layout adds select their scan input whenever ``scan_en`` is
