@@ -39,8 +39,9 @@ set_output_delay {*}$scan_outside -max 5000 $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
 
 # Scan enable
-# The tester moves scan_en within the scan ports' budget, anywhere from 0 to 5 ns after scan_clk rises,
-# so it is timed like the other scan inputs, setup and hold at the scan flops' SE pins included.
+# scan_en gets the scan ports' budget of 0 to 5 ns after scan_clk rises, setup and hold at the SE pins
+# included. The tester moves it only while scan_clk is low and at least 20 ns before the next rise, which
+# is later than this budget after one edge and earlier before the next, so the budget bounds every change.
 set_input_delay {*}$scan_outside -max 5000 [get_ports scan_en]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_en]
 # scan_en also enters the two clock controllers through their synchronizers, on dsp_clk and dac_clk. It

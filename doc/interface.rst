@@ -286,20 +286,15 @@ dsp side does not clear the macros but a write in flight may have been lost.
 Test ports
 ----------
 
-In shift and capture mode ``test_mode`` is 1. ``scan_en`` is timed like the
-other scan inputs, and may change from 0 ns after a scan_clk rising edge. The
-next scan_clk rising edge must come at least 20 ns after the change, so that
-each clock controller can close its gates, switch its mux and open them again.
-A capture gives every dsp_clk and dac_clk flop exactly two pulses at the
-functional rate, and pclk flops one scan_clk pulse.
-
-A controller switches its mux 3 to 4 ns after a ``scan_en`` change. When
-``scan_en`` falls within the first 2 ns of a 5 ns scan_clk high phase, the
-switch therefore ends that high phase early, after at least 3 ns. The rising
-edge of that pulse is unchanged and no other edge is added, so every flop
-still sees one scan_clk pulse. When ``scan_en`` rises while scan_clk is high,
-the mux output can carry part of that high phase, but only while every root
-gate behind the mux is closed, so no gate output and no flop sees it.
+In shift and capture mode ``test_mode`` is 1. ``scan_en`` may change only while
+scan_clk is low and at least 20 ns before the next scan_clk rising edge, so
+that each clock controller can close its gates, switch its mux and open them
+again. The shift constraints time ``scan_en`` like the other scan inputs, from
+0 to 5 ns after a scan_clk rising edge against the next rising edge. Every
+change that this rule allows comes later after one edge and earlier before the
+next, so the constraints bound it. A capture gives every dsp_clk and dac_clk
+flop exactly two pulses at the functional rate, and pclk flops one scan_clk
+pulse.
 
 In functional mode ``scan_en`` must be held at 0 as well as ``test_mode``. The
 scan flops that the layout adds select their scan input whenever ``scan_en`` is
