@@ -83,7 +83,7 @@ scheme = "other"
 from = ["u_clkctl.dsp_test_open", "u_clkctl.dac_test_open"]
 to = ["u_clkctl.u_gate_*.u_icg.ENA"]
 modes = ["shift"]
-reason = "The clock controllers run on the port clocks and set the root gate enables while scan_clk clocks the gates. An enable moves only a few fast cycles after the synchronized scan_en. The tester moves scan_en within 5 ns of a scan_clk rising edge and gives the next rising edge no sooner than 20 ns after the change, with scan_clk low. The enable has therefore settled while the gate latch is transparent."
+reason = "The clock controllers run on the port clocks and set the root gate enables while scan_clk clocks the gates. An enable moves only a few fast cycles after the synchronized scan_en, and the tester moves scan_en while scan_clk is low and at least 20 ns before its next rising edge. The enable has therefore settled while the gate latch is transparent."
 
 # Reset bypass cell
 [[crossing]]
@@ -134,3 +134,69 @@ scheme = "qualified"
 from = ["u_dfifo.mem"]
 to = ["u_dfifo.dac_i", "u_dfifo.dac_q"]
 reason = "An entry is read only after the synchronized write pointer shows it written. Writes go to the entry after the newest, which the reader cannot reach unless the FIFO overfills."
+
+# Own checks, each seen to fail on a planted fault
+# Each fault runs its check on one of the sign-off's cores, so the simulations
+# are given one thread.
+
+# Scan shift on the routed netlist
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/cases/faults/rewire.py build/flow/results/asap7/txeq/base/6_final.v \"1'b0\" 'u_dfifo.mem[0][0]$_DFFE_PP_/SI'"
+command = "make scan-sim SIM_CHECK_DEF=build/flow/results/asap7/txeq/base/6_final.def SIM_THREADS=1"
+says = "measured none -: FAIL"
+needs = ["build/flow/results/asap7/txeq/base/6_final.v", "build/flow/results/asap7/txeq/base/6_final.def"]
+
+# Reset X on the routed netlist
+[[fault]]
+name = "dac_valid_without_reset"
+build = "python3 tests/cases/faults/rewire.py build/flow/results/asap7/txeq/base/6_final.v 'u_dfifo.dac_valid$_SDFF_PP0_/QN' 'u_dfifo.dac_valid$_SDFF_PP0_/D'"
+command = "make reset-x-sim SIM_CHECK_DEF=build/flow/results/asap7/txeq/base/6_final.def SIM_THREADS=1"
+says = "reset-x-sim: failed on netlist"
+needs = ["build/flow/results/asap7/txeq/base/6_final.v", "build/flow/results/asap7/txeq/base/6_final.def"]
+
+# Clock controllers on the netlists and the RTL
+[[fault]]
+name = "dsp_mux_select_on_rising_edge"
+build = "python3 tests/cases/faults/swap_master.py build/flow/results/asap7/txeq/base/6_final.v 'u_clkctl.dsp_sel_scan$_DFF_N_' DFFHQNx3_ASAP7_75t_R"
+command = "make clkctl-net-sim SIM_THREADS=1"
+says = "clkctl-net-sim: failed on layout"
+needs = ["build/flow/results/asap7/txeq/base/6_final.v", "build/syn/n64/txeq.v"]
+
+[[fault]]
+patch = "tests/cases/faults/gate_opens_with_mux_switch.patch"
+command = "bash tools/clkctl_sim.sh"
+says = "clkctl_sim: failed runs"
+
+# Floorplan and layout figures
+# The placed DEF is taken as built (make -o), because the stage digests hold
+# absolute paths and make would otherwise redo synthesis and placement in a copy.
+[[fault]]
+name = "macro_off_core_edge"
+build = "python3 tests/cases/faults/move_component.py build/flow/results/asap7/txeq/base/3_place.def u_rbuf.u_regfile.u_macro 0 5"
+command = "make check-floorplan -o \"$PWD/build/flow/results/asap7/txeq/base/3_place.def\""
+says = "u_rbuf.u_regfile.u_macro touches no core edge"
+needs = ["build/flow/results/asap7/txeq/base/3_place.def"]
+
+[[fault]]
+name = "cells_moved_to_slvt"
+build = "sed -i -E '/^COMPONENTS /,/^END COMPONENTS/ s/_ASAP7_75t_R /_ASAP7_75t_SL /' build/flow/results/asap7/txeq/base/6_final.def"
+command = "make check-layout"
+says = "check_layout: FAIL SLVT share"
+needs = ["build/flow/results/asap7/txeq/base/6_final.def"]
+
+[[fault]]
+name = "m5_fill_dropped"
+build = "\"${PYTHON_EXE:-python3}\" tests/cases/faults/clear_layer.py build/flow/results/asap7/txeq/base/6_final.gds txeq_DEF_FILL 50/0"
+command = "make check-density"
+says = "check_density: FAIL"
+needs = ["build/flow/results/asap7/txeq/base/6_final.gds"]
+
+# Idle power
+[[fault]]
+name = "unit_gates_held_open"
+build = "python3 tests/cases/faults/rewire.py build/flow/results/asap7/txeq/base/6_final.v u_clkctl.u_gate_aon.u_icg/ENA u_clkctl.u_gate_blk.u_icg/ENA u_clkctl.u_gate_fft.u_icg/ENA u_clkctl.u_gate_eq.u_icg/ENA u_clkctl.u_gate_ifft.u_icg/ENA u_clkctl.u_gate_rbuf.u_icg/ENA u_clkctl.u_gate_clip.u_icg/ENA"
+command = "make idle-ratio SIM_THREADS=1 PNR_THREADS=1"
+says = "idle_ratio: FAIL: idle ratio"
+needs = ["build/flow/results/asap7/txeq/base/6_final.v", "build/flow/results/asap7/txeq/base/6_final.spef"]
+release = true
