@@ -119,12 +119,13 @@ check-floorplan: $(PLACED_DEF)
 check-size:
 	bash scripts/check_sizes.sh
 
-# Rebuild to GDS and run the whole sign-off and the project's own checks.
+# Rebuild to GDS and the hand-off views, and run the whole sign-off and the
+# project's own checks. The sign-off compares the committed views with these.
 # The mode checks (insertion and skew per mode) run as part of gds, and the
 # simulations of the netlist take the routed one.
 FINAL_CHECK_DEF = $(RESULTS)/6_final.def
 
-signoff: gds
+signoff: gds views
 	@failed=""; \
 	signoff run signoff/txeq.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \
 	for target in check-floorplan check-layout check-density idle-ratio clkctl-net-sim; do \
@@ -145,3 +146,4 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects $(STAMPS) \
 	  $(LAYOUT_DIR)/outline.mk $(PICTURE) $(LAYOUT_DIR)/early
 -include flow/back_end.mk
+-include flow/views.mk

@@ -1,0 +1,136 @@
+# Hand-off views
+
+VIEWS_DIR := $(PROJECT_ROOT)/build/views
+VIEW_WORK := $(VIEWS_DIR)/work
+VIEW_THREADS ?= 4
+VIEW_LAYOUT = $(LAYOUT) NUM_CORES=$(VIEW_THREADS)
+
+# Views are made from the final results alone and never start the layout
+VIEW_RESULTS := $(addprefix $(RESULTS)/6_final.,odb def gds spef v)
+VIEW_SDCS := $(foreach mode,func shift capture,$(PROJECT_ROOT)/constraints/txeq_$(mode).sdc)
+VIEW_NEED_LAYOUT = @for file in $(VIEW_RESULTS); do \
+  test -f $$file || { echo "views: $$file is missing, run make gds first"; exit 1; }; done
+
+# The source commit is the last one of the layout's inputs, so that
+# committing the views does not change it
+VIEW_SOURCE = $(shell git -C $(PROJECT_ROOT) log -1 --format=%h -- rtl constraints flow tools design.json)
+
+# Timing models by mode and corner, with the corner's Liberty
+VIEW_MODELS := func_ss func_ff func_tt shift_ss shift_ff capture_ss capture_ff
+VIEW_LIBS := $(foreach model,$(VIEW_MODELS),$(VIEWS_DIR)/txeq_$(model).lib)
+VIEW_CORNER_ss := CORNERS=slow
+VIEW_CORNER_ff := CORNERS=fast
+VIEW_CORNER_tt := CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,txeq.gds txeq.v txeq_pg.v txeq.lef txeq_ss.spef txeq_tt.spef txeq_ff.spef \
+  sdc/txeq_func.sdc sdc/txeq_shift.sdc sdc/txeq_capture.sdc model_check.txt) $(VIEW_LIBS)
+
+.PHONY: views update-views
+
+views: $(VIEW_FILES)
+	@echo "views: every view is up to date in $(VIEWS_DIR)"
+
+# Copy the committed views into views/
+update-views: views
+	@mkdir -p $(PROJECT_ROOT)/views
+	cp $(VIEWS_DIR)/txeq.lef $(VIEW_LIBS) $(VIEWS_DIR)/model_check.txt $(PROJECT_ROOT)/views/
+
+$(VIEWS_DIR)/source.txt: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(VIEW_SOURCE)" || { echo "views: no commit holds the layout's inputs"; exit 1; }
+	@echo $(VIEW_SOURCE) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# Stream, netlist, parasitics and constraints
+$(STAMPS)/views_copy.sum: FORCE
+	$(VIEW_NEED_LAYOUT)
+	$(call digest,$(VIEW_RESULTS) $(VIEW_SDCS))
+
+$(VIEWS_DIR)/txeq.gds: $(STAMPS)/views_copy.sum
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.gds $@
+
+$(VIEWS_DIR)/txeq.v: $(STAMPS)/views_copy.sum
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+
+# ASAP7 ships one set of extraction rules (rcx_patterns.rules), so the SS,
+# TT and FF corners share the extraction of the final layout.
+$(VIEWS_DIR)/txeq_%.spef: $(STAMPS)/views_copy.sum
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.spef $@
+
+$(VIEWS_DIR)/sdc/txeq_%.sdc: $(STAMPS)/views_copy.sum
+	@mkdir -p $(@D)
+	cp $(PROJECT_ROOT)/constraints/txeq_$*.sdc $@
+
+# Abstract and supply netlist, checked against the final DEF
+$(STAMPS)/views_abstract.sum: FORCE $(VIEWS_DIR)/source.txt
+	$(VIEW_NEED_LAYOUT)
+	$(call digest,$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(VIEWS_DIR)/source.txt \
+	  $(PROJECT_ROOT)/flow/views_abstract.tcl $(PROJECT_ROOT)/scripts/check_views.py)
+
+$(VIEWS_DIR)/txeq.lef $(VIEWS_DIR)/txeq_pg.v &: $(STAMPS)/views_abstract.sum
+	@mkdir -p $(VIEW_WORK)
+	$(VIEW_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
+	  VIEW_LEF=$(VIEW_WORK)/txeq.lef VIEW_PG_NETLIST=$(VIEWS_DIR)/txeq_pg.v
+	sed '1{/^# generated-by:/!q1;s|.*|# make views with flow/views_abstract.tcl, source commit $(VIEW_SOURCE)|}' \
+	  $(VIEW_WORK)/txeq.lef > $(VIEWS_DIR)/txeq.lef.new
+	! grep -q generated-by $(VIEWS_DIR)/txeq.lef.new
+	python3 $(PROJECT_ROOT)/scripts/check_views.py lef --lef $(VIEWS_DIR)/txeq.lef.new --def $(RESULTS)/6_final.def
+	mv $(VIEWS_DIR)/txeq.lef.new $(VIEWS_DIR)/txeq.lef
+
+# Timing models, one session a mode and corner
+$(STAMPS)/views_timing.sum: FORCE $(VIEWS_DIR)/source.txt
+	$(VIEW_NEED_LAYOUT)
+	$(call digest,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.v $(VIEW_SDCS) \
+	  $(VIEWS_DIR)/source.txt $(addprefix $(PROJECT_ROOT)/,flow/views_timing.tcl flow/views_ports.tcl \
+	  flow/views_model_check.tcl scripts/check_views.py scripts/model_check.py))
+
+# Drop the input drivers, which the model would count into every arc
+$(VIEW_WORK)/sdc/txeq_%.sdc: $(STAMPS)/views_timing.sum
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $(PROJECT_ROOT)/constraints/txeq_$*.sdc > $@
+	! grep -q set_driving_cell $@
+
+VIEW_MODEL_SDCS := $(foreach mode,func shift capture,$(VIEW_WORK)/sdc/txeq_$(mode).sdc)
+.SECONDARY: $(VIEW_MODEL_SDCS)
+
+$(VIEW_LIBS): $(VIEWS_DIR)/txeq_%.lib: $(STAMPS)/views_timing.sum $(VIEW_MODEL_SDCS)
+	$(VIEW_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_$* \
+	  $(VIEW_CORNER_$(call view_corner,$*)) VIEW_SDC_FILE=$(VIEW_WORK)/sdc/txeq_$(call view_mode,$*).sdc \
+	  VIEW_LIBRARY=txeq_$* VIEW_MODEL_FILE=$(VIEW_WORK)/txeq_$*.lib VIEW_FLAT_SLACKS=$(VIEW_WORK)/$*_flat.tsv \
+	  VIEW_BUDGET_LATENCY=$(VIEW_WORK)/$*_latency.tsv
+	sed -e '1{/^\/\* generated-by:/!q1;s|.*|/* make views with flow/views_timing.tcl, source commit $(VIEW_SOURCE) */|}' \
+	  -e '2,$${/^[[:space:]]*\/\*.*\*\/[[:space:]]*$$/d}' $(VIEW_WORK)/txeq_$*.lib > $@.new
+	! grep -q generated-by $@.new
+	python3 $(PROJECT_ROOT)/scripts/check_views.py lib --lib $@.new \
+	  --sdc $(PROJECT_ROOT)/constraints/txeq_$(call view_mode,$*).sdc
+	mv $@.new $@
+
+# Model check: each model in a wrapper against the flat block's port slacks
+$(VIEW_WORK)/txeq_view_top.v: $(STAMPS)/views_timing.sum
+	@mkdir -p $(@D)
+	python3 $(PROJECT_ROOT)/scripts/model_check.py wrapper --netlist $(RESULTS)/6_final.v --out $@
+
+$(VIEW_WORK)/wrapper/txeq_%.sdc: $(VIEW_WORK)/sdc/txeq_%.sdc $(STAMPS)/views_timing.sum
+	@mkdir -p $(@D)
+	python3 $(PROJECT_ROOT)/scripts/model_check.py sdc --sdc $< --out $@
+
+VIEW_WRAPPER_SDCS := $(foreach mode,func shift capture,$(VIEW_WORK)/wrapper/txeq_$(mode).sdc)
+.SECONDARY: $(VIEW_WRAPPER_SDCS)
+VIEW_MODEL_SLACKS := $(foreach model,$(VIEW_MODELS),$(VIEW_WORK)/$(model)_model.tsv)
+
+$(VIEW_MODEL_SLACKS): $(VIEW_WORK)/%_model.tsv: $(VIEWS_DIR)/txeq_%.lib $(VIEW_WORK)/txeq_view_top.v $(VIEW_WRAPPER_SDCS)
+	$(VIEW_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_model_check.tcl RUN_LOG_NAME_STEM=views_$*_model \
+	  VIEW_MODEL_FILE=$< VIEW_WRAPPER=$(VIEW_WORK)/txeq_view_top.v VIEW_WRAPPER_TOP=txeq_view_top \
+	  VIEW_INSTANCE=u_txeq VIEW_WRAPPER_SDC=$(VIEW_WORK)/wrapper/txeq_$(call view_mode,$*).sdc \
+	  VIEW_BUDGET_LATENCY=$(VIEW_WORK)/$*_latency.tsv VIEW_MODEL_SLACKS=$@.new
+	mv $@.new $@
+
+$(VIEWS_DIR)/model_check.txt: $(VIEW_MODEL_SLACKS)
+	python3 $(PROJECT_ROOT)/scripts/model_check.py table --work $(VIEW_WORK) --models $(VIEW_MODELS) \
+	  --source $(VIEW_SOURCE) --out $@.new
+	mv $@.new $@
