@@ -135,6 +135,19 @@ from = ["u_dfifo.mem"]
 to = ["u_dfifo.dac_i", "u_dfifo.dac_q"]
 reason = "An entry is read only after the synchronized write pointer shows it written. Writes go to the entry after the newest, which the reader cannot reach unless the FIFO overfills."
 
+# Committed hand-off views, equal to the ones that make views builds
+[[rebuilt]]
+committed = "views/txeq.lef"
+built = "build/views/txeq.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/model_check.txt"
+built = "build/views/model_check.txt"
+
 # Own checks, each seen to fail on a planted fault
 # Each fault runs its check on one of the sign-off's cores, so the simulations
 # are given one thread.
