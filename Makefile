@@ -122,10 +122,11 @@ check-size:
 # Rebuild to GDS and the hand-off views, and run the whole sign-off and the
 # project's own checks. The sign-off compares the committed views with these.
 # The mode checks (insertion and skew per mode) run as part of gds, and the
-# simulations of the netlist take the routed one.
+# simulations of the netlist take the routed one. The placed DEF is written
+# first, because the floorplan check's planted fault in the sign-off reads it.
 FINAL_CHECK_DEF = $(RESULTS)/6_final.def
 
-signoff: gds views
+signoff: gds views $(PLACED_DEF)
 	@failed=""; \
 	signoff run signoff/txeq.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \
 	for target in check-floorplan check-layout check-density idle-ratio clkctl-net-sim; do \
