@@ -262,8 +262,11 @@ When requests meet on one resource, the outcome is as follows.
   until DSP_READY rises. It ends with ``apb_pslverr`` within 4 pclk cycles and
   has no effect.
 - Access during apb_presetn. No transfer is accepted and ``apb_pready`` is low.
-  The first access after the reset ends is served normally, except that tap
-  writes and swaps are refused until the reload has set DSP_READY.
+  The reset is released inside the block through a two-flop synchronizer, two
+  to three pclk edges after apb_presetn rises, and an access that starts
+  earlier waits with ``apb_pready`` low until then (at most 4 pclk cycles in
+  all). Later accesses are served normally, except that tap writes and swaps
+  are refused until the reload has set DSP_READY.
 - Control words after a dsp_clk reset or an APB reset. The dsp side is loaded
   from the registers before it follows MUTE, so it never runs on stale or reset
   values that the registers do not show.
