@@ -653,6 +653,109 @@ wire and 0.072 um from each other, and raise the thinnest window to 16%
 (``make check-density``). The kit states no density rule for the other
 layers, and its KLayout deck checks none, so they get no fill.
 
+Verification
+------------
+
+The top-level testbench drives the ports from cases that the reference model
+writes (``tests/gen_cases.py``) and compares every DAC word with the model,
+bit for bit. Each run is one ``+test`` name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - sustained traffic through every tap set, latency and throughput figures
+   * - ``dr1`` to ``dr4``
+     - the design review cases DR-1 to DR-4 (muted tap writes, swap against
+       tap write, mute and resets against the control words, DAC FIFO resets)
+   * - ``resets``
+     - every reset alone and in pairs, at random start states
+   * - ``framing``
+     - bursts that are not a multiple of 64, swaps with the stream stopped,
+       tap writes after a dsp_clk reset, bypass changes in traffic
+   * - ``scan``
+     - test_mode and scan_en on the ports, and the capture pulses, on the RTL
+       and on every netlist
+
+The sign-off runs the testbench on the RTL, and on the synthesized and routed
+netlists from three random start states and from all ones. The project's own
+benches add the clock controllers (on the RTL and on the synthesized and
+routed netlists), the scan shift through all 16 chains and a four-state reset
+check on the routed netlist, and the muted power against the workload. Each
+of them is planted with a fault in the sign-off configuration and seen to
+fail on it.
+
+In run 06 the testbench reaches 98.8% of the RTL's lines and 98.7% of its
+branches. Of the 30 mutants drawn over all modules, 29 are caught and one is
+proved equivalent by the sign-off. Of the 20 drawn in control logic, 16 are
+caught. The five survivors were traced through the RTL. A scratch bench,
+which is not kept in the repository, then ran each mutated netlist with random
+traffic, 120 random mutes, resets, control and tap writes and swaps, and 160
+MU_SHIFT writes swept across the block phase, at two seeds. It saw the same
+DAC words and STATUS reads as from the design every time. The survivors are
+equivalent at the ports for the reasons below, so no test can kill them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Module
+     - Change
+     - Outcome
+   * - 19
+     - txeq_regfile_32x46 (u_ifft commutator 1, bottom delay)
+     - write clock inverted
+     - equivalent. Enable, address and data come from flops on the same gated
+       clock, so the falling edge writes exactly what the next rising edge
+       would. Reads go to the write address plus 3, so no read sees the half
+       cycle that the write moved.
+   * - 90
+     - txeq_rbuf
+     - ``read_done`` stuck at 1
+     - equivalent. The macro holds its read data until the next read, so the
+       output register takes the same words. It differs only after a read cut
+       off by a datapath reset, while ``out_valid`` is low, and only valid
+       points move on.
+   * - 91
+     - txeq_regs_apb
+     - load condition of the held MU_SHIFT stuck at 1
+     - equivalent. The dsp side takes the held words within 3 dsp_clk cycles
+       of the request, and MU_SHIFT cannot change before the next pclk edge,
+       because no write is taken while a request waits.
+   * - 102
+     - txeq_regs_dsp
+     - idle-state match stuck at 1 for ``mu_shift``
+     - equivalent. The mutant also reloads ``mu_shift`` in the tap, swap and
+       acknowledge states, but the held words do not change while a request
+       is pending, so it reloads the value that it already holds.
+   * - 103
+     - txeq_blk
+     - reset value of the macro read enable inverted
+     - equivalent. The block memories are read during a datapath reset, and
+       ``out_valid`` stays low until the first block after the restart has
+       read its half afresh, so no output uses those reads.
+
+These benches leave the following untested:
+
+- MU_SHIFT, PEAK_LIMIT, LAMBDA_MAX and the FIR coefficients are never written
+  during traffic. The case generator builds both allowed outputs of a control
+  change only with LAMBDA_MAX at 0.
+- dsp_clk and dac_clk always run at the same period with one phase, and pclk
+  at 10 ns.
+- The netlist benches run without delays. A copy of the routed netlist whose
+  dac_clk root gate takes the dsp_clk controller's enable still passes the
+  controller bench, so that bench does not tell the two domains' enables
+  apart.
+- scan_en changes outside the tester rule of the interface specification are
+  reported but not judged (a cut or extra pulse is expected there).
+- The DAC FIFO has no overflow check, so a dac_clk slower than dsp_clk is not
+  caught by the block.
+- The equivalence of the RTL and the synthesized netlist rests on 20,000
+  random cycles for 21 of 42,374 compare points in the FFT rotators, where the
+  proof did not finish.
+
 Sign-off
 --------
 
