@@ -188,25 +188,39 @@ puts "cts: buffered $buffered bare ports"
 # Put every clock-path cell on SLVT
 # This takes in the port buffers, which the floorplan added before the tree
 # existed. The scan_clk port buffer alone drives the three muxes, up to
-# 120 um apart, so it is also made stronger.
+# 120 um apart, so it is also made stronger, whatever flavor placement has
+# already given it.
+set port_buffers {}
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+  if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    lappend port_buffers [[$iterm getInst] getName]
+  }
+}
 set swapped 0
 foreach port {dsp_clk dac_clk pclk scan_clk} {
   dict for {name leaf} [tree_nets [[$block findBTerm $port] getNet]] {
     foreach iterm [[$block findNet $name] getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![$iterm isOutputSignal] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+      if {![$iterm isOutputSignal]} {
         continue
       }
-      if {$port == "scan_clk" && [regexp {^BUF} $master]} {
-        set stem BUFx12f_ASAP7_75t_
+      if {[lsearch -exact $port_buffers [$inst getName]] >= 0} {
+        set target BUFx12f_ASAP7_75t_SL
+      } elseif {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+        set target ${stem}SL
+      } else {
+        continue
       }
-      $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+      if {$target == $master} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $target]
       incr swapped
     }
   }
 }
-puts "cts: $swapped clock-path cells moved to SLVT"
+puts "cts: $swapped clock-path cells moved to SLVT or sized up"
 
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
