@@ -1,4 +1,4 @@
-# make views with flow/views_abstract.tcl, source commit 02fd59b
+# make views with flow/views_abstract.tcl, source commit 71fea8d
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
