@@ -6,9 +6,11 @@ requirements and working concrete cases through it. A second reading of the
 plan added the cases R2-1 to R2-6. Each row gives the failing case, its
 severity, the fix, the test or run that covers it and its state. Every fix was
 in the specification and the RTL from the start. The states below are those of
-commit 424540f at 64 points, and of run 05 for DR-5, DR-6, DR-7 and DR-9: bench runs through ``signoff run --only design,bench``, the controller
-simulation through ``tools/clkctl_sim.sh`` and ``make clkctl-net-sim``, the
-layout checks on placement run 02c.
+commit 424540f at 64 points, and of run 06 for DR-5, DR-6, DR-7, DR-9 and
+R2-1. Bench runs go through ``signoff run --only design,bench``, the
+controller simulation through ``tools/clkctl_sim.sh`` and ``make
+clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
+``make check-layout``.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,7 @@ layout checks on placement run 02c.
      - controller simulation on the RTL and on the synthesized and routed
        netlists (``make clkctl-net-sim``), bench run ``test=scan`` on every
        netlist, and its shift part ``test=scan +shift_pulses`` on the RTL
-     - passes at every in-protocol placement on the RTL and both netlists (run 05), out-of-protocol ones are reported (a last shift pulse cut to 3.2 to 4.0 ns at 0.1 ns, and on the netlist a 1.3 ns runt or a lost pulse with scan_clk running at 7.5 ns); a netlist copy with one gate enable tied high and one with an inverted mux select both fail
+     - passes at every in-protocol placement on the RTL and both netlists (run 06), out-of-protocol ones are reported (a last shift pulse cut to 3.2 to 4.0 ns at 0.1 ns, and on the netlist a 1.3 ns runt or a lost pulse with scan_clk running at 7.5 ns); a netlist copy with one gate enable tied high and one with an inverted mux select both fail
    * - DR-6
      - Pulse gate, mux and root gate in series with the trunk and unit trees come
        to 305 to 451 ps against the 350 ps insertion cap.
@@ -78,7 +80,7 @@ layout checks on placement run 02c.
        double-width, double-spacing rule, and a stage budget of 80, 100, 140
        and 30 ps.
      - insertion and skew script at SS on the first routed layout
-     - passes on run 05: at SS dsp_clk reaches 276.1 ps with 44.8 ps of skew in func and capture, dac_clk 225.5 ps, and scan_clk 305.2 ps with 59.0 ps in shift; the mux and root gate take 80.8 to 82.5 ps (111.6 ps at most from scan_clk in shift) against their 80 ps share, and the trunk and unit trees 194.8 ps at most against 240 ps
+     - passes on run 06: at SS dsp_clk reaches 274.0 ps with 41.6 ps of skew in func and capture, dac_clk 230.3 ps, and scan_clk 304.5 ps with 57.0 ps in shift; the mux and root gate take 82.8 to 88.3 ps (118.7 ps at most from scan_clk in shift) against their 80 ps share, and the trunk and unit trees 189.9 ps at most against 240 ps
    * - DR-7
      - With scan_clk on the north edge and the dsp_clk controller on the south
        edge, shift mode adds about 100 um of trunk to every dsp_clk sink.
@@ -86,7 +88,7 @@ layout checks on placement run 02c.
      - dsp_clk and scan_clk side by side at the middle of the north edge, the
        controller beside them, dac_clk at the north end of the east edge.
      - floorplan check in CI (clock pin positions), then insertion in shift
-     - passes: floorplan check (dsp_clk and scan_clk mid-north, dac_clk at the north end of the east edge), and in shift every sink is within 305.2 ps of scan_clk at SS (run 05)
+     - passes: floorplan check (dsp_clk and scan_clk mid-north, dac_clk at the north end of the east edge), and in shift every sink is within 304.5 ps of scan_clk at SS (run 06)
    * - DR-8
      - FFT_POINTS = 256 needs about 600 cycles of latency against 360.
      - minor
@@ -99,7 +101,7 @@ layout checks on placement run 02c.
      - Start from about 174 x 109 um and size the outline from the cell area
        per unit at the first synthesis.
      - cell area per unit at the first synthesis, floorplan check at 54%
-     - passes: cell area per unit recorded (run 01), floorplan check at 54.7% and 1.60:1, routed layout at 54.2% and 1.601:1 (run 05)
+     - passes: cell area per unit recorded (run 01), floorplan check at 54.7% and 1.60:1, routed layout at 54.25% with the die at 1.600:1 and the core at 1.620:1 (run 06)
    * - R2-1
      - When scan_en changes, the mux and the root gates switch together, so two
        or three extra dsp_clk pulses or a cut pulse reach the flops.
@@ -109,7 +111,7 @@ layout checks on placement run 02c.
        open.
      - controller simulation at several scan_en offsets, on the RTL and on the
        synthesized and routed netlists
-     - passes: no mux switch with a gate open at 16 phases and six offsets; on both netlists the last gate closes at least 1.33 ns before the switch and the first opens 0.44 ns after it (run 05); a broken controller copy fails
+     - passes: no mux switch with a gate open at 16 phases and six offsets; on both netlists the last gate closes at least 1.33 ns before the switch and the first opens 0.44 ns after it (run 06); a broken controller copy fails
    * - R2-2
      - A swap requested while the stream has stopped waits for a block that never
        comes and holds the APB bus.

@@ -6,7 +6,7 @@ You place four copies in the modem, one per transmit chain. Each copy takes
 samples on dsp_clk from the west edge, drives the DAC PHY on dac_clk from the
 east edge, and is programmed over APB from the north edge. This page gives
 what the top level must provide and what it receives. The figures come from
-run 06 (commit 3273f6b layout inputs, sign-off of the routed layout), unless
+run 06 (``make signoff`` from a clean checkout of commit 480e7ba), unless
 a row names another run.
 
 Hand-off views
@@ -71,7 +71,7 @@ carry the insertion delay of the block as ``min_clock_tree_path`` and
 The model check times each model in a one-instance wrapper with the block's
 port budgets and compares it with the flat block at the same corner
 (``views/model_check.txt``). On the sample, APB and DAC ports of the seven
-models the two agree within 0.6 ps once the reconvergence credit is added
+models the two agree within 0.7 ps once the reconvergence credit is added
 back.
 
 Figures that depend on the SRAMs are estimates. The macros have typical
@@ -150,45 +150,45 @@ pins, mux and root gates included (late arrivals, derates included).
      - FF skew (ps)
    * - func, capture
      - dsp_clk
-     - 233.7 to 273.3
-     - 39.7
-     - 142.1 to 165.1
-     - 23.1
+     - 232.4 to 274.0
+     - 41.6
+     - 141.1 to 165.2
+     - 24.1
    * - func, capture
      - dac_clk
-     - 227.5 to 229.7
-     - 2.2
-     - 137.5 to 140.1
-     - 2.6
+     - 227.6 to 230.3
+     - 2.7
+     - 137.8 to 140.1
+     - 2.3
    * - func
      - pclk
-     - 235.2 to 242.9
-     - 7.7
-     - 141.6 to 146.2
+     - 235.2 to 242.8
+     - 7.5
+     - 141.7 to 146.2
      - 4.5
    * - shift
      - scan_clk
-     - 280.0 to 337.2
-     - 57.2
-     - 165.9 to 197.0
+     - 247.5 to 304.5
+     - 57.0
+     - 151.8 to 182.9
      - 31.1
    * - shift
      - dsp_clk (controller and synchronizers)
-     - 257.0 to 257.4
+     - 257.4 to 257.8
      - 0.4
-     - 161.7 to 162.1
+     - 161.9 to 162.3
      - 0.4
    * - shift
      - dac_clk (controller and synchronizers)
-     - 227.5 to 228.1
-     - 0.6
-     - 139.7 to 140.1
-     - 0.4
+     - 227.6 to 228.2
+     - 0.5
+     - 139.8 to 140.1
+     - 0.3
    * - capture
      - scan_clk (pclk flops)
-     - 280.0 to 287.6
-     - 7.7
-     - 165.9 to 170.4
+     - 247.5 to 255.0
+     - 7.5
+     - 151.8 to 156.3
      - 4.5
 
 The specification allows 350 ps of insertion and 80 ps of skew at SS in each

@@ -590,11 +590,12 @@ The macro clock pins hang on the register tree, each from a buffer of its own
 placed beside the pins, so that they are clocked with the registers that feed
 and read them. The mux drives the seven dsp_clk root gates directly. The mode
 checks split each clock's insertion at SS by root gate
-(``6_MODE_stages.rpt``). In run 05 the dsp_clk gate outputs come 80.8 to 82.5
-ps after the port, a little over the 80 ps share, and in shift mode they come
-109.9 to 111.6 ps after scan_clk, whose input buffer and mux leg are longer.
-The trunk and unit trees take 167.8 to 194.8 ps against their 240 ps, so every
-clock stays within the 350 ps cap. The dac_clk gate output comes at 45.0 ps.
+(``6_MODE_stages.rpt``). In run 06 the dsp_clk gate outputs come 82.8 to
+88.3 ps after the port, a little over the 80 ps share, and in shift mode they
+come 113.3 to 118.7 ps after scan_clk, whose input buffer and mux leg are
+longer. The trunk and unit trees take 148.3 to 189.9 ps against their 240 ps,
+so every clock stays within the 350 ps cap. The dac_clk gate output comes at
+49.9 ps.
 
 RTL freeze
 ----------
@@ -753,8 +754,8 @@ These benches leave the following untested:
 - The DAC FIFO has no overflow check, so a dac_clk slower than dsp_clk is not
   caught by the block.
 - The equivalence of the RTL and the synthesized netlist rests on 20,000
-  random cycles for 21 of 42,374 compare points in the FFT rotators, where the
-  proof did not finish.
+  random cycles for 51 of 42,374 compare points in the FFT rotators, where the
+  proof did not finish (run 06).
 
 Sign-off
 --------

@@ -129,3 +129,14 @@ clock tree, clocks are ideal and hold is not judged.
      - 80,483
      - 26,671
      - routed hold repair, M5 fill and make signoff
+   * - 06
+     - 480e7ba
+     - make signoff from a clean checkout, PASS
+     - +34.6
+     - 0.0
+     - +4.4
+     - 0
+     - 0 router violations, DRC deck clean
+     - 80,625
+     - 26,649
+     - scan_en budget, the 1.6:1 die and the closing sign-off
