@@ -375,7 +375,7 @@ Power
      - Value
      - Source
    * - Power at the workload, TT
-     - 97.1 mW, of which 52.8 mW in the macros
+     - 97.1 mW, of which 38.8 mW in the 11 macro instances
      - sign-off, run 06
    * - Standard-cell power, sustained workload, TT
      - 65.9 mW

@@ -762,3 +762,29 @@ Sign-off
 
 The design is one flat level, so there is no timing across a hierarchy to
 check. Sign-off covers the three modes at the SS, TT and FF corners.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 9345522, whose RTL, constraints, flow and views are
+those of commit 480e7ba. ``make signoff`` from a clean checkout of commit
+480e7ba (run 06) gave SIGNOFF PASS with nothing pending, and every project
+check passed. The release run on commit 9345522 (run 07, ``signoff run``
+with ``--release``) judged the same layout against the release bars and gave
+SIGNOFF PASS. The integration notes describe the views and what the top
+level must supply.
+
+The following is known and left open in 1.0:
+
+- The SRAM macros have typical Liberty only, derated by 10% at SS and FF, and
+  their power is the figure stated for each macro, so timing through them, the
+  power and the IR drop are estimates.
+- The design rule deck runs on a sample of the die's windows (62 of 308 in
+  run 06), not on the whole die.
+- ASAP7 has no LVS deck. The GDS is traced from metal and vias to the cell
+  pins, and no device is extracted.
+- The three SPEF corners are one extraction, because the kit has one set of
+  extraction rules.
+- The netlist simulations run without delays.
+- The block places 80,625 cells against a first estimate of 52,000. The plan
+  is corrected to 81,000 at 64 points (see Size).

@@ -140,3 +140,14 @@ clock tree, clocks are ideal and hold is not judged.
      - 80,625
      - 26,649
      - scan_en budget, the 1.6:1 die and the closing sign-off
+   * - 07
+     - 9345522
+     - release run (--release), PASS
+     - +34.6
+     - 0.0
+     - +4.4
+     - 0
+     - 0 router violations, DRC deck clean
+     - 80,625
+     - 26,649
+     - release 1.0
