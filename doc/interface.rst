@@ -171,10 +171,13 @@ Registers
    * - 0x008
      - STATUS
      - r, w1c
-     - 0 ACTIVE_SET, 1 DSP_READY, 2 DSP_RESET_SEEN, 3 MUTED
+     - 0 ACTIVE_SET, 1 DSP_READY, 2 DSP_RESET_SEEN, 3 MUTED,
+       4 FIFO_OVERFLOW, 5 FIFO_UNDERFLOW
      - 0x0
      - active set (0 = A), dsp side loaded and ready, a dsp_clk reset has
-       happened (write 1 to clear), dsp side muted
+       happened (write 1 to clear), dsp side muted, the DAC FIFO has
+       overwritten an unread word (write 1 to clear), the DAC FIFO has run dry
+       inside a stream (write 1 to clear)
    * - 0x010
      - CLIP_BASE
      - rw
@@ -212,6 +215,11 @@ Registers
      -
      - tap of bin k = (address - 0x400) / 4, k from 0 to 63, written to the
        shadow set, reads 0
+
+DSP_RESET_SEEN, FIFO_OVERFLOW and FIFO_UNDERFLOW are sticky. Writing 1 to a
+bit clears it, writing 0 leaves it, and an event that sets a bit in the same
+pclk cycle as a clearing write leaves it set. FIFO_OVERFLOW and FIFO_UNDERFLOW
+are new in release 1.1 and read 0 in release 1.0.
 
 Unused bits read 0 and are ignored on write. Any other address, the tap
 addresses 0x500 to 0x5FC included, ends with ``apb_pslverr`` high, reads 0 and
@@ -270,6 +278,36 @@ When requests meet on one resource, the outcome is as follows.
 - Control words after a dsp_clk reset or an APB reset. The dsp side is loaded
   from the registers before it follows MUTE, so it never runs on stale or reset
   values that the registers do not show.
+
+DAC FIFO status
+---------------
+
+The DAC FIFO carries the words from dsp_clk to dac_clk, and it relies on the
+two clocks sharing a reference. When they do not, STATUS shows the slip.
+
+- FIFO_OVERFLOW is set when a word is written over one that the DAC side has
+  not read, which happens when dac_clk is slower than dsp_clk. The overwritten
+  words are lost.
+- FIFO_UNDERFLOW is set when ``dac_valid`` falls between two words that were
+  written in consecutive dsp_clk cycles, which happens when dac_clk is faster.
+  The DAC then sees zeros with ``dac_valid`` low inside a stream, until the
+  FIFO has primed again.
+
+Each bit is set within 10 pclk cycles of the slip, by its first occurrence
+already. Neither is ever set with equal clock rates, whatever their phase, at
+the end of a burst or a gap in the stream, while the FIFO primes, by mute and
+unmute, or by a reset of any one clock domain (dsp_rst_n, dac_rst_n or
+apb_presetn alone). A reset of the FIFO side that saw the slip can drop an
+event that has not reached STATUS yet.
+
+In a sustained overflow the write side runs 16 words ahead of the read side
+about 9 us after the first overwrite (at 0.1%), which the read side cannot
+tell from an empty FIFO, so ``dac_valid`` falls and FIFO_UNDERFLOW follows
+FIFO_OVERFLOW. Only FIFO_OVERFLOW therefore tells the
+direction of the slip: with FIFO_OVERFLOW set, dac_clk is slow, and with
+FIFO_UNDERFLOW alone it is fast. Either bit means that the clock relation
+breaks the rule of a shared reference, so you must correct the clocks and
+then clear both bits.
 
 Programming sequence
 --------------------

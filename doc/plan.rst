@@ -244,6 +244,51 @@ drives zeros with ``dac_valid`` low, clears its pointer and raises
 ``rd_cleared``. Both return to normal once neither cause remains, and the FIFO
 primes afresh.
 
+Slip status
+~~~~~~~~~~~
+
+From release 1.1 the FIFO reports a slip between dsp_clk and dac_clk in
+STATUS (FIFO_OVERFLOW and FIFO_UNDERFLOW, see the interface specification).
+The detection is exact and compares no pointers across the synchronizers'
+lag. Each entry holds two more bits, written on dsp_clk with the word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Written with the word
+   * - ``lap`` (bit 24)
+     - bit 3 of the write pointer
+   * - ``cont`` (bit 25)
+     - 1 if the previous dsp_clk cycle committed a write (``w_valid`` high
+       with ``wr_clear`` low)
+
+``cont`` is therefore 0 for the first word after every clear, whatever its
+cause (dsp_clk reset, mute or dac_clk reset).
+
+An overflow is a read of an entry whose ``lap`` differs from bit 3 of the read
+pointer, because the entry was written again before it was read. The first
+such read can meet the overwrite in the same cycle, so the compare is taken by
+a dac_clk flop and a second one before it counts. A read that misses the
+change does no harm, because every later read of an overwritten entry repeats
+the mismatch. Laps of 16 words or more would alias, but the first overwritten
+word is read long before.
+
+An underflow is seen while ``dac_valid`` is low, the synchronized level is not
+0 and the entry at the read pointer has ``cont`` set. It counts once per dip,
+as soon as the continuation word is visible and not when it is read, so a dip
+in the last words of a burst, which never reach the prime level, is flagged
+too. Both rules read only entries that the level shows written, so stale
+entries after a clear are never used.
+
+Each event sets a request level on dac_clk that is held until the pclk side
+acknowledges it, in the four-phase style of the register crossing, with a
+two-flop synchronizer each way. An event that arrives during a handshake is
+kept and sent after it, so no event is lost while its STATUS bit is clear.
+The pclk side sets the bit on the rise of the synchronized request. A dac_clk
+reset drops a pending event, and neither a reset, a flush nor priming raises
+one.
+
 Latency
 -------
 
@@ -415,7 +460,9 @@ One four-phase request and acknowledge pair joins u_regs and the dsp side, each
 through a two-flop synchronizer. The command (load, tap write or swap), every
 control word, the active-set bit and the tap address and data are held stable
 from the request until the acknowledge is seen, so the dsp side takes them as
-qualified data. A load copies every control word and the active-set bit. The
+qualified data. A load copies every control word and the active-set bit.
+From release 1.1 the DAC FIFO's two slip requests cross from dac_clk to pclk,
+and their acknowledges back, in the same four-phase style (see DAC FIFO). The
 pclk side has three states: down (the dsp side is in reset), reload (a load
 after the dsp side came up, or after an APB reset) and ready. DSP_READY is 1
 only in ready.
