@@ -792,10 +792,7 @@ These benches leave the following untested:
   change only with LAMBDA_MAX at 0.
 - dsp_clk and dac_clk always run at the same period with one phase, and pclk
   at 10 ns.
-- The netlist benches run without delays. A copy of the routed netlist whose
-  dac_clk root gate takes the dsp_clk controller's enable still passes the
-  controller bench, so that bench does not tell the two domains' enables
-  apart.
+- The netlist benches run without delays.
 - scan_en changes outside the tester rule of the interface specification are
   reported but not judged (a cut or extra pulse is expected there).
 - The DAC FIFO has no overflow check, so a dac_clk slower than dsp_clk is not

@@ -647,6 +647,9 @@ module clkctl_net_tb;
     judge("func mode", merged_findings());
   endtask
 
+  // Domain whose controller is held in reset, or -1
+  int held_domain = -1;
+
   // Check every watched net over one window
   function automatic string window_check(realtime from, realtime to, realtime reference, int gate_kind,
                                          int expected);
@@ -656,6 +659,8 @@ module clkctl_net_tb;
         net_seen[index] = pulse_check(index, from, to, reference, EXPECT_ANY, -1, count);
       end else if (index == APB) begin
         net_seen[index] = pulse_check(index, from, to, reference, EXPECT_SCAN, -1, count);
+      end else if (domain_of(index) == held_domain) begin
+        net_seen[index] = pulse_check(index, from, to, reference, EXPECT_PORT, 0, count);
       end else begin
         net_seen[index] = pulse_check(index, from, to, reference, gate_kind, expected, count);
       end
@@ -810,6 +815,65 @@ module clkctl_net_tb;
     return $sformatf("%.1f ps", width);
   endfunction
 
+  function automatic void drive_domain_reset(int domain, logic level);
+    if (domain == 0) dsp_rst_n = level;
+    else dac_rst_n = level;
+  endfunction
+
+  // Hold one controller in reset while the other shifts and captures alone
+  // The gates of the held domain must stay closed, which tells the root gate
+  // enables of the two domains apart. The reset port goes low only with scan_en
+  // low and every gate closed, and scan_clk is paused whenever scan_en changes.
+  task automatic run_held_domain(input int held);
+    string step;
+    int    clean;
+    step = $sformatf("%s controller held in reset while %s shifts and captures",
+                     domain_name(held), domain_name(1 - held));
+    $display("clkctl_net: %s, scan_clk paused, scan_en changes %.1f ns after a scan_clk rise, %0d phases",
+             step, offset_of(OFFSETS - 1) / 1000.0, PHASES);
+
+    // Close both domains, then hold one in reset
+    scan_en = 1'b0;
+    repeat (30) @(posedge dsp_clk);
+    drive_domain_reset(held, 1'b0);
+    repeat (10) @(posedge dsp_clk);
+    scan_en = 1'b1;
+    repeat (30) @(posedge dsp_clk);
+
+    // Run every phase of one in-protocol placement
+    held_domain = held;
+    clean = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      run_placement(0, OFFSETS - 1, phase);
+      for (int direction = 0; direction < 2; direction++) begin
+        if (placement_protocol[direction] != "") begin
+          $display("  %s, %s: out of protocol (%s)", direction_name(direction), phase_text(phase),
+                   placement_protocol[direction]);
+        end else if (placement_seen[direction] != "") begin
+          $display("  %s, %s: %s", direction_name(direction), phase_text(phase), placement_seen[direction]);
+        end else begin
+          clean++;
+        end
+      end
+    end
+    held_domain = -1;
+    $display("  %0d of %0d placements clean", clean, 2 * PHASES);
+
+    // Release the reset with both domains closed, and shift again
+    scan_en = 1'b0;
+    repeat (30) @(posedge dsp_clk);
+    drive_domain_reset(held, 1'b1);
+    repeat (10) @(posedge dsp_clk);
+    scan_en = 1'b1;
+    repeat (30) @(posedge dsp_clk);
+    if (clean == 2 * PHASES) begin
+      $display("clkctl_net: %s clean", step);
+    end else begin
+      $display("clkctl_net: %s FAILED in %0d of %0d placements", step, 2 * PHASES - clean, 2 * PHASES);
+      fail(step);
+    end
+  endtask
+
   // Stop a run that hangs
   initial begin
     #(1.0e9);
@@ -857,6 +921,8 @@ module clkctl_net_tb;
         end
       end
     end
+
+    for (int held = 1; held >= 0; held--) run_held_domain(held);
 
     // Summary
     $display("clkctl_net: clean phases of %0d, by scan_en offset after a scan_clk rise", PHASES);

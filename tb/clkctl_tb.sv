@@ -856,6 +856,9 @@ module clkctl_tb;
     end
   endtask
 
+  // Domain whose controller is held in reset, or -1
+  int held_domain = -1;
+
   // One placement of the scan_en fall and rise against scan_clk, dsp_clk and dac_clk
   string placement_seen [2];
   string placement_protocol [2];
@@ -911,6 +914,8 @@ module clkctl_tb;
     for (int index = 0; index <= APB; index++) begin
       if (index == APB) begin
         gate_seen[index] = follow_check(APB, SCAN, begin_at, rise_at, fall_at);
+      end else if (domain_of(index) == held_domain) begin
+        gate_seen[index] = functional_check(index, begin_at, rise_at, fall_at, 0, 1'b0);
       end else begin
         gate_seen[index] = joined(follow_check(index, SCAN, begin_at, fall_at, fall_at),
                                   joined(functional_check(index, fall_at, rise_at, fall_at, 2, 1'b1),
@@ -924,8 +929,12 @@ module clkctl_tb;
     // Capture to shift: shift pulses only
     judged = (placement_protocol[1] == "");
     for (int index = 0; index <= APB; index++) begin
-      gate_seen[index] = joined(follow_check(index, SCAN, rise_at, end_at, rise_at),
-                                low_check(index, rise_at, end_at, rise_at));
+      if (index != APB && domain_of(index) == held_domain) begin
+        gate_seen[index] = functional_check(index, rise_at, end_at, rise_at, 0, 1'b0);
+      end else begin
+        gate_seen[index] = joined(follow_check(index, SCAN, rise_at, end_at, rise_at),
+                                  low_check(index, rise_at, end_at, rise_at));
+      end
     end
     placement_seen[1] = merged_findings();
     placement_seen[1] = (placement_seen[1] == "") ? taken_order_notes(rise_at, end_at)
@@ -967,6 +976,60 @@ module clkctl_tb;
     if (phase == 5) text = {text, ", on a dac_clk rise"};
     return {text, ")"};
   endfunction
+
+  // Hold one controller in reset while the other shifts and captures alone
+  // The gates of the held domain must stay closed, which tells the root gate
+  // enables of the two domains apart. The reset port goes low only with scan_en
+  // low and every gate closed, and scan_clk is paused whenever scan_en changes.
+  task automatic run_held_domain(input int held);
+    string step;
+    int    clean;
+    step = $sformatf("%s controller held in reset while %s shifts and captures",
+                     domain_name(held), domain_name(1 - held));
+    $display("clkctl_tb: %s, scan_clk paused, scan_en changes %.1f ns after a scan_clk rise, %0d phases",
+             step, offset_of(OFFSETS - 1) / 1000.0, PHASES);
+
+    // Close both domains, then hold one in reset
+    scan_en = 1'b0;
+    repeat (30) @(posedge dsp_clk);
+    drive_reset_port(held, 1'b0);
+    repeat (10) @(posedge dsp_clk);
+    scan_en = 1'b1;
+    repeat (30) @(posedge dsp_clk);
+
+    // Run every phase of one in-protocol placement
+    held_domain = held;
+    clean = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      run_placement(0, OFFSETS - 1, phase);
+      for (int direction = 0; direction < 2; direction++) begin
+        if (placement_protocol[direction] != "") begin
+          $display("  %s, %s: out of protocol (%s)", direction_name(direction), phase_text(phase),
+                   placement_protocol[direction]);
+        end else if (placement_seen[direction] != "") begin
+          $display("  %s, %s: %s", direction_name(direction), phase_text(phase), placement_seen[direction]);
+        end else begin
+          clean++;
+        end
+      end
+    end
+    held_domain = -1;
+    $display("  %0d of %0d placements clean", clean, 2 * PHASES);
+
+    // Release the reset with both domains closed, and shift again
+    scan_en = 1'b0;
+    repeat (30) @(posedge dsp_clk);
+    drive_reset_port(held, 1'b1);
+    repeat (10) @(posedge dsp_clk);
+    scan_en = 1'b1;
+    repeat (30) @(posedge dsp_clk);
+    if (clean == 2 * PHASES) begin
+      $display("clkctl_tb: %s clean", step);
+    end else begin
+      $display("clkctl_tb: %s FAILED in %0d of %0d placements", step, 2 * PHASES - clean, 2 * PHASES);
+      fail(step);
+    end
+  endtask
 
   initial begin
     #(1.0e9);
@@ -1015,6 +1078,8 @@ module clkctl_tb;
         end
       end
     end
+
+    for (int held = 1; held >= 0; held--) run_held_domain(held);
 
     // Summary
     $display("clkctl_tb: clean phases of %0d, by scan_en offset after a scan_clk rise", PHASES);
