@@ -62,9 +62,29 @@ $(VIEWS_DIR)/txeq_%.spef: $(STAMPS)/views_copy.sum
 	@mkdir -p $(@D)
 	cp $(RESULTS)/6_final.spef $@
 
-$(VIEWS_DIR)/sdc/txeq_%.sdc: $(STAMPS)/views_copy.sum
-	@mkdir -p $(@D)
-	cp $(PROJECT_ROOT)/constraints/txeq_$*.sdc $@
+# Constraints with the port budgets as plain numbers, so that they read
+# without the sign-off tool's sdc.tcl. The arrivals are measured at SS in the
+# router, and the written file is read back in a fresh OpenROAD session.
+VIEW_SDC_WORK := $(VIEW_WORK)/handoff_sdc
+
+$(STAMPS)/views_sdc.sum: FORCE $(VIEWS_DIR)/source.txt
+	$(VIEW_NEED_LAYOUT)
+	$(call digest,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.v $(VIEW_SDCS) \
+	  $(VIEWS_DIR)/source.txt $(addprefix $(PROJECT_ROOT)/,flow/views_sdc.tcl flow/views_sdc_check.tcl \
+	  scripts/views_sdc.py))
+
+$(VIEWS_DIR)/sdc/txeq_%.sdc: $(STAMPS)/views_sdc.sum
+	@mkdir -p $(@D) $(VIEW_SDC_WORK)
+	$(VIEW_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
+	  $(VIEW_CORNER_ss) VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+	  VIEW_MODE_SDC=$(PROJECT_ROOT)/constraints/txeq_$*.sdc VIEW_ARRIVALS=$(VIEW_SDC_WORK)/txeq_$*_arrivals.tsv \
+	  VIEW_OPEN_PORTS=$(VIEW_SDC_WORK)/txeq_$*_open_ports.txt
+	python3 $(PROJECT_ROOT)/scripts/views_sdc.py --sdc $(PROJECT_ROOT)/constraints/txeq_$*.sdc \
+	  --arrivals $(VIEW_SDC_WORK)/txeq_$*_arrivals.tsv --source $(VIEW_SOURCE) --out $@.new
+	$(VIEW_LAYOUT) OPENROAD_EXE=openroad run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc_check.tcl \
+	  RUN_LOG_NAME_STEM=views_sdc_check_$* VIEW_SDC_FILE=$@.new VIEW_NETLIST=$(RESULTS)/6_final.v \
+	  VIEW_OPEN_PORTS=$(VIEW_SDC_WORK)/txeq_$*_open_ports.txt
+	mv $@.new $@
 
 # Abstract and supply netlist, checked against the final DEF
 $(STAMPS)/views_abstract.sum: FORCE $(VIEWS_DIR)/source.txt
