@@ -1,7 +1,8 @@
 #!/bin/bash
 # Netlist and RTL runs in poppy
 # Arguments: WORKDIR TOP TESTBENCH SOURCE [+plusargs]
-# SOURCE is a netlist, or the word rtl for the sources of design.json.
+# SOURCE is a netlist, or the word rtl for the sources of design.json, in
+# RTL_ROOT if it is set.
 set -euo pipefail
 root=$(realpath "$(dirname "$0")/..")
 mkdir -p "$1"
@@ -20,7 +21,7 @@ options=(--top "$top" --timescale 1ps/1ps --seed 1 --threads "$threads" --build-
 if [ "$source" = rtl ]; then
   echo "netlist_sim: RTL of design.json"
   python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
-    "$root" > "$files"
+    "${RTL_ROOT:-$root}" > "$files"
   ls "$root"/model/cells/*.sv >> "$files"
 else
   # Map every cell onto its RVT name, because the kit ships RVT models only

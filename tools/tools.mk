@@ -12,6 +12,13 @@ SYN_CELLS = $(SYN_DIR)/cells.txt
 SYN_CMD = gatesyn $(TOOLS_DIR)/synth.tcl -root $(PROJECT_ROOT) -out $(SYN_DIR) \
           -points $(FFT_POINTS) -threads $(SYN_THREADS)
 
+# Synthesis of the ECO's patched copy of the sources
+ECO_SRC ?= $(PROJECT_ROOT)/build/eco/src
+ECO_SYN_DIR ?= $(PROJECT_ROOT)/build/eco/syn
+ECO_SYN_NETLIST = $(ECO_SYN_DIR)/txeq.v
+ECO_SYN_CMD = gatesyn $(TOOLS_DIR)/synth.tcl -root $(ECO_SRC) -out $(ECO_SYN_DIR) \
+              -points $(FFT_POINTS) -threads $(SYN_THREADS)
+
 # Router, also for the layout flow
 PNR_THREADS ?= 4
 OPENROAD_EXE ?= /usr/local/bin/laypnr
@@ -42,12 +49,17 @@ PLACED_NETLIST ?= $(PLACED_LAYOUT:.def=.v)
 EQUIV_PLACE_CMD = bash $(TOOLS_DIR)/equiv_place.sh $(PROJECT_ROOT) $(PLACED_NETLIST) $(EQUIV_DIR) \
                   $(SYN_DIR)/stages $(FFT_POINTS) $(EQUIV_THREADS)
 
-.PHONY: synth sdc-check sim equiv equiv-synth
+.PHONY: synth eco-synth sdc-check sim equiv equiv-synth
 
 synth:
 	@mkdir -p $(SYN_DIR)
 	( $(SYN_CMD); echo $$? > $(SYN_DIR)/synth.rc ) 2>&1 | tee $(SYN_DIR)/synth.log
 	@exit $$(cat $(SYN_DIR)/synth.rc)
+
+eco-synth:
+	@mkdir -p $(ECO_SYN_DIR)
+	( $(ECO_SYN_CMD); echo $$? > $(ECO_SYN_DIR)/synth.rc ) 2>&1 | tee $(ECO_SYN_DIR)/synth.log
+	@exit $$(cat $(ECO_SYN_DIR)/synth.rc)
 
 sdc-check:
 	@mkdir -p $(SYN_DIR)/sdc
