@@ -39,7 +39,7 @@ define digest
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) has new inputs"; fi
 endef
 
-.PHONY: FORCE floorplan place picture readme-picture signoff early check-floorplan check-size ci clean-layout
+.PHONY: FORCE floorplan place picture readme-picture signoff signoff-1.0 early check-floorplan check-size ci clean-layout
 
 FORCE:
 
@@ -119,16 +119,27 @@ check-floorplan: $(PLACED_DEF)
 check-size:
 	bash scripts/check_sizes.sh
 
-# Rebuild to GDS and the hand-off views, and run the whole sign-off and the
-# project's own checks. The sign-off compares the committed views with these.
-# The mode checks (insertion and skew per mode) run as part of gds, and the
-# simulations of the netlist take the routed one. The placed DEF is written
-# first, because the floorplan check's planted fault in the sign-off reads it.
-FINAL_CHECK_DEF = $(RESULTS)/6_final.def
-
-signoff: gds views $(PLACED_DEF)
+# Rebuild release 1.0 to GDS, apply the release 1.1 ECO to its routed layout,
+# build the hand-off views from the ECO layout, and run the whole sign-off
+# and the project's own checks on it. The sign-off compares the committed
+# views and the frozen table with these. The placed DEF is written first,
+# because the floorplan check's planted fault in the sign-off reads it.
+signoff: gds eco views $(PLACED_DEF)
 	@failed=""; \
-	signoff run signoff/txeq.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \
+	signoff run signoff/txeq_eco.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory eco-check || failed="$$failed eco-check"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Release 1.0 alone: its layout, its views in build/views-1.0, its sign-off
+# and the project's own checks on it
+FINAL_CHECK_DEF = $(RESULTS)/6_final.def
+RELEASE_1_0_VIEWS = VIEW_VARIANT=base VIEWS_DIR=$(PROJECT_ROOT)/build/views-1.0 VIEW_SOURCE=480e7ba
+
+signoff-1.0: gds $(PLACED_DEF)
+	$(MAKE) --no-print-directory views $(RELEASE_1_0_VIEWS)
+	@failed=""; \
+	signoff run signoff/txeq.toml -j $(LAYOUT_THREADS) || failed="$$failed sign-off"; \
 	for target in check-floorplan check-layout check-density idle-ratio clkctl-net-sim; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -136,8 +147,8 @@ signoff: gds views $(PLACED_DEF)
 	  $(MAKE) --no-print-directory $$target SIM_CHECK_DEF=$(FINAL_CHECK_DEF) || failed="$$failed $$target"; \
 	done; \
 	bash tools/clkctl_sim.sh || failed="$$failed controller-simulation"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "signoff-1.0: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1.0: every step passed"
 
 # Run the checks that CI holds the design to
 ci:
@@ -147,4 +158,5 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects $(STAMPS) \
 	  $(LAYOUT_DIR)/outline.mk $(PICTURE) $(LAYOUT_DIR)/early
 -include flow/back_end.mk
+-include flow/eco.mk
 -include flow/views.mk

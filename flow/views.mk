@@ -3,17 +3,22 @@
 VIEWS_DIR := $(PROJECT_ROOT)/build/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_THREADS ?= 4
-VIEW_LAYOUT = $(LAYOUT) NUM_CORES=$(VIEW_THREADS)
+
+# Views come from the release 1.1 ECO layout unless VIEW_VARIANT names base
+VIEW_VARIANT ?= eco
+VIEW_SOURCE_DIR := $(LAYOUT_DIR)/results/asap7/txeq/$(VIEW_VARIANT)
+VIEW_LAYOUT = $(LAYOUT) NUM_CORES=$(VIEW_THREADS) FLOW_VARIANT=$(VIEW_VARIANT)
 
 # Views are made from the final results alone and never start the layout
-VIEW_RESULTS := $(addprefix $(RESULTS)/6_final.,odb def gds spef v)
+VIEW_RESULTS := $(addprefix $(VIEW_SOURCE_DIR)/6_final.,odb def gds spef v)
 VIEW_SDCS := $(foreach mode,func shift capture,$(PROJECT_ROOT)/constraints/txeq_$(mode).sdc)
 VIEW_NEED_LAYOUT = @for file in $(VIEW_RESULTS); do \
   test -f $$file || { echo "views: $$file is missing, run make gds first"; exit 1; }; done
 
 # The source commit is the last one of the layout's inputs, so that
 # committing the views does not change it
-VIEW_SOURCE = $(shell git -C $(PROJECT_ROOT) log -1 --format=%h -- rtl constraints flow tools design.json)
+VIEW_SOURCE = $(shell git -C $(PROJECT_ROOT) log -1 --format=%h -- rtl constraints flow tools design.json eco \
+  scripts/eco_cones.py)
 
 # Timing models by mode and corner, with the corner's Liberty
 VIEW_MODELS := func_ss func_ff func_tt shift_ss shift_ff capture_ss capture_ff
@@ -44,73 +49,74 @@ $(VIEWS_DIR)/source.txt: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 # Stream, netlist, parasitics and constraints
-$(STAMPS)/views_copy.sum: FORCE
+$(STAMPS)/views_$(VIEW_VARIANT)_copy.sum: FORCE
 	$(VIEW_NEED_LAYOUT)
 	$(call digest,$(VIEW_RESULTS) $(VIEW_SDCS))
 
-$(VIEWS_DIR)/txeq.gds: $(STAMPS)/views_copy.sum
+$(VIEWS_DIR)/txeq.gds: $(STAMPS)/views_$(VIEW_VARIANT)_copy.sum
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.gds $@
+	cp $(VIEW_SOURCE_DIR)/6_final.gds $@
 
-$(VIEWS_DIR)/txeq.v: $(STAMPS)/views_copy.sum
+$(VIEWS_DIR)/txeq.v: $(STAMPS)/views_$(VIEW_VARIANT)_copy.sum
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.v $@
+	cp $(VIEW_SOURCE_DIR)/6_final.v $@
 
 # ASAP7 ships one set of extraction rules (rcx_patterns.rules), so the SS,
 # TT and FF corners share the extraction of the final layout.
-$(VIEWS_DIR)/txeq_%.spef: $(STAMPS)/views_copy.sum
+$(VIEWS_DIR)/txeq_%.spef: $(STAMPS)/views_$(VIEW_VARIANT)_copy.sum
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.spef $@
+	cp $(VIEW_SOURCE_DIR)/6_final.spef $@
 
 # Constraints with the port budgets as plain numbers, so that they read
 # without the sign-off tool's sdc.tcl. The arrivals are measured at SS in the
 # router, and the written file is read back in a fresh OpenROAD session.
 VIEW_SDC_WORK := $(VIEW_WORK)/handoff_sdc
 
-$(STAMPS)/views_sdc.sum: FORCE $(VIEWS_DIR)/source.txt
+$(STAMPS)/views_$(VIEW_VARIANT)_sdc.sum: FORCE $(VIEWS_DIR)/source.txt
 	$(VIEW_NEED_LAYOUT)
-	$(call digest,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.v $(VIEW_SDCS) \
+	$(call digest,$(VIEW_SOURCE_DIR)/6_final.odb $(VIEW_SOURCE_DIR)/6_final.spef $(VIEW_SOURCE_DIR)/6_final.v $(VIEW_SDCS) \
 	  $(VIEWS_DIR)/source.txt $(addprefix $(PROJECT_ROOT)/,flow/views_sdc.tcl flow/views_sdc_check.tcl \
 	  scripts/views_sdc.py))
 
-$(VIEWS_DIR)/sdc/txeq_%.sdc: $(STAMPS)/views_sdc.sum
+$(VIEWS_DIR)/sdc/txeq_%.sdc: $(STAMPS)/views_$(VIEW_VARIANT)_sdc.sum
 	@mkdir -p $(@D) $(VIEW_SDC_WORK)
 	$(VIEW_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
-	  $(VIEW_CORNER_ss) VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+	  $(VIEW_CORNER_ss) VIEW_DB=$(VIEW_SOURCE_DIR)/6_final.odb VIEW_SPEF=$(VIEW_SOURCE_DIR)/6_final.spef \
 	  VIEW_MODE_SDC=$(PROJECT_ROOT)/constraints/txeq_$*.sdc VIEW_ARRIVALS=$(VIEW_SDC_WORK)/txeq_$*_arrivals.tsv \
 	  VIEW_OPEN_PORTS=$(VIEW_SDC_WORK)/txeq_$*_open_ports.txt
 	python3 $(PROJECT_ROOT)/scripts/views_sdc.py --sdc $(PROJECT_ROOT)/constraints/txeq_$*.sdc \
 	  --arrivals $(VIEW_SDC_WORK)/txeq_$*_arrivals.tsv --source $(VIEW_SOURCE) --out $@.new
 	$(VIEW_LAYOUT) OPENROAD_EXE=openroad run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc_check.tcl \
-	  RUN_LOG_NAME_STEM=views_sdc_check_$* VIEW_SDC_FILE=$@.new VIEW_NETLIST=$(RESULTS)/6_final.v \
+	  RUN_LOG_NAME_STEM=views_sdc_check_$* VIEW_SDC_FILE=$@.new VIEW_NETLIST=$(VIEW_SOURCE_DIR)/6_final.v \
 	  VIEW_OPEN_PORTS=$(VIEW_SDC_WORK)/txeq_$*_open_ports.txt
 	mv $@.new $@
 
 # Abstract and supply netlist, checked against the final DEF
-$(STAMPS)/views_abstract.sum: FORCE $(VIEWS_DIR)/source.txt
+$(STAMPS)/views_$(VIEW_VARIANT)_abstract.sum: FORCE $(VIEWS_DIR)/source.txt
 	$(VIEW_NEED_LAYOUT)
-	$(call digest,$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(VIEWS_DIR)/source.txt \
+	$(call digest,$(VIEW_SOURCE_DIR)/6_final.odb $(VIEW_SOURCE_DIR)/6_final.def $(VIEWS_DIR)/source.txt \
 	  $(PROJECT_ROOT)/flow/views_abstract.tcl $(PROJECT_ROOT)/scripts/check_views.py)
 
-$(VIEWS_DIR)/txeq.lef $(VIEWS_DIR)/txeq_pg.v &: $(STAMPS)/views_abstract.sum
+$(VIEWS_DIR)/txeq.lef $(VIEWS_DIR)/txeq_pg.v &: $(STAMPS)/views_$(VIEW_VARIANT)_abstract.sum
 	@mkdir -p $(VIEW_WORK)
 	$(VIEW_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
 	  VIEW_LEF=$(VIEW_WORK)/txeq.lef VIEW_PG_NETLIST=$(VIEWS_DIR)/txeq_pg.v
 	sed '1{/^# generated-by:/!q1;s|.*|# make views with flow/views_abstract.tcl, source commit $(VIEW_SOURCE)|}' \
 	  $(VIEW_WORK)/txeq.lef > $(VIEWS_DIR)/txeq.lef.new
 	! grep -q generated-by $(VIEWS_DIR)/txeq.lef.new
-	python3 $(PROJECT_ROOT)/scripts/check_views.py lef --lef $(VIEWS_DIR)/txeq.lef.new --def $(RESULTS)/6_final.def
+	python3 $(PROJECT_ROOT)/scripts/check_views.py lef --lef $(VIEWS_DIR)/txeq.lef.new --def $(VIEW_SOURCE_DIR)/6_final.def \
+	  $(if $(filter eco,$(VIEW_VARIANT)),--release $(PROJECT_ROOT)/views/release-1.0/txeq.lef)
 	mv $(VIEWS_DIR)/txeq.lef.new $(VIEWS_DIR)/txeq.lef
 
 # Timing models, one session a mode and corner
-$(STAMPS)/views_timing.sum: FORCE $(VIEWS_DIR)/source.txt
+$(STAMPS)/views_$(VIEW_VARIANT)_timing.sum: FORCE $(VIEWS_DIR)/source.txt
 	$(VIEW_NEED_LAYOUT)
-	$(call digest,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.v $(VIEW_SDCS) \
+	$(call digest,$(VIEW_SOURCE_DIR)/6_final.odb $(VIEW_SOURCE_DIR)/6_final.spef $(VIEW_SOURCE_DIR)/6_final.v $(VIEW_SDCS) \
 	  $(VIEWS_DIR)/source.txt $(addprefix $(PROJECT_ROOT)/,flow/views_timing.tcl flow/views_ports.tcl \
 	  flow/views_model_check.tcl scripts/check_views.py scripts/model_check.py))
 
 # Drop the input drivers, which the model would count into every arc
-$(VIEW_WORK)/sdc/txeq_%.sdc: $(STAMPS)/views_timing.sum
+$(VIEW_WORK)/sdc/txeq_%.sdc: $(STAMPS)/views_$(VIEW_VARIANT)_timing.sum
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $(PROJECT_ROOT)/constraints/txeq_$*.sdc > $@
 	! grep -q set_driving_cell $@
@@ -118,7 +124,7 @@ $(VIEW_WORK)/sdc/txeq_%.sdc: $(STAMPS)/views_timing.sum
 VIEW_MODEL_SDCS := $(foreach mode,func shift capture,$(VIEW_WORK)/sdc/txeq_$(mode).sdc)
 .SECONDARY: $(VIEW_MODEL_SDCS)
 
-$(VIEW_LIBS): $(VIEWS_DIR)/txeq_%.lib: $(STAMPS)/views_timing.sum $(VIEW_MODEL_SDCS)
+$(VIEW_LIBS): $(VIEWS_DIR)/txeq_%.lib: $(STAMPS)/views_$(VIEW_VARIANT)_timing.sum $(VIEW_MODEL_SDCS)
 	$(VIEW_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_$* \
 	  $(VIEW_CORNER_$(call view_corner,$*)) VIEW_SDC_FILE=$(VIEW_WORK)/sdc/txeq_$(call view_mode,$*).sdc \
 	  VIEW_LIBRARY=txeq_$* VIEW_MODEL_FILE=$(VIEW_WORK)/txeq_$*.lib VIEW_FLAT_SLACKS=$(VIEW_WORK)/$*_flat.tsv \
@@ -131,11 +137,11 @@ $(VIEW_LIBS): $(VIEWS_DIR)/txeq_%.lib: $(STAMPS)/views_timing.sum $(VIEW_MODEL_S
 	mv $@.new $@
 
 # Model check: each model in a wrapper against the flat block's port slacks
-$(VIEW_WORK)/txeq_view_top.v: $(STAMPS)/views_timing.sum
+$(VIEW_WORK)/txeq_view_top.v: $(STAMPS)/views_$(VIEW_VARIANT)_timing.sum
 	@mkdir -p $(@D)
-	python3 $(PROJECT_ROOT)/scripts/model_check.py wrapper --netlist $(RESULTS)/6_final.v --out $@
+	python3 $(PROJECT_ROOT)/scripts/model_check.py wrapper --netlist $(VIEW_SOURCE_DIR)/6_final.v --out $@
 
-$(VIEW_WORK)/wrapper/txeq_%.sdc: $(VIEW_WORK)/sdc/txeq_%.sdc $(STAMPS)/views_timing.sum
+$(VIEW_WORK)/wrapper/txeq_%.sdc: $(VIEW_WORK)/sdc/txeq_%.sdc $(STAMPS)/views_$(VIEW_VARIANT)_timing.sum
 	@mkdir -p $(@D)
 	python3 $(PROJECT_ROOT)/scripts/model_check.py sdc --sdc $< --out $@
 

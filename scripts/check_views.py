@@ -263,6 +263,22 @@ def check_lef(arguments):
     if not any(fault.startswith("OBS") for fault in faults):
         print(f"check_views: OBS blocks {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[-1]} over the die")
 
+    # Keep every pin of an earlier release, in place
+    if arguments.release:
+        released = read_lef(arguments.release)
+        kept = 0
+        if released["size"] != lef["size"]:
+            faults.append(f"SIZE differs from the release's in {arguments.release}")
+        for name, pin in sorted(released["pins"].items()):
+            if name not in lef["pins"]:
+                faults.append(f"pin {name} of the release is missing")
+            elif lef["pins"][name] != pin:
+                faults.append(f"pin {name} differs from the release's")
+            else:
+                kept += 1
+        if kept == len(released["pins"]):
+            print(f"check_views: every one of the release's {kept} pins is kept, in the same shapes and use")
+
     for fault in faults:
         print(f"check_views: FAIL {fault}")
     if faults:
@@ -327,6 +343,7 @@ def main():
     lef = commands.add_parser("lef", help="compare an abstract with the final DEF")
     lef.add_argument("--lef", required=True)
     lef.add_argument("--def", dest="def_file", required=True)
+    lef.add_argument("--release", help="LEF of an earlier release whose pins must stay")
     lib = commands.add_parser("lib", help="check that a timing model gives each clock's insertion")
     lib.add_argument("--lib", required=True)
     lib.add_argument("--sdc", required=True)
