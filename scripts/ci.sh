@@ -39,6 +39,9 @@ step model $PYTHON -m pytest -q model
 step size_check make -s check-size
 step bench verdict_ok build/ci/bench.signoff.log signoff run signoff/txeq.toml --only lock,design,bench,coverage --out build/ci/signoff-bench
 step mutants verdict_ok build/ci/mutants.signoff.log signoff run signoff/txeq.toml --only mutants --out build/ci/signoff-mutants
+step eco_source make -s eco-source
+step eco_bench verdict_ok build/ci/eco_bench.signoff.log signoff run signoff/txeq_eco.toml --only design,bench,coverage --out build/ci/signoff-eco-bench
+step eco_mutants verdict_ok build/ci/eco_mutants.signoff.log signoff run signoff/txeq_eco.toml --only mutants --out build/ci/signoff-eco-mutants
 step place make -s place
 step equiv make -s equiv
 step early verdict_ok build/ci/early.signoff.log make -s early

@@ -1,3 +1,4 @@
+# Release 1.0
 include = "signoff/txeq.limits.toml"
 design = "design.json"
 
@@ -135,18 +136,19 @@ from = ["u_dfifo.mem"]
 to = ["u_dfifo.dac_i", "u_dfifo.dac_q"]
 reason = "An entry is read only after the synchronized write pointer shows it written. Writes go to the entry after the newest, which the reader cannot reach unless the FIFO overfills."
 
-# Committed hand-off views, equal to the ones that make views builds
+# Committed hand-off views of release 1.0, equal to the ones that make
+# signoff-1.0 builds
 [[rebuilt]]
-committed = "views/txeq.lef"
-built = "build/views/txeq.lef"
+committed = "views/release-1.0/txeq.lef"
+built = "build/views-1.0/txeq.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "views/release-1.0/*.lib"
+built = "build/views-1.0/*.lib"
 
 [[rebuilt]]
-committed = "views/model_check.txt"
-built = "build/views/model_check.txt"
+committed = "views/release-1.0/model_check.txt"
+built = "build/views-1.0/model_check.txt"
 
 # Own checks, each seen to fail on a planted fault
 # Each fault runs its check on one of the sign-off's cores, so the simulations
