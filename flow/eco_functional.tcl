@@ -19,6 +19,11 @@ foreach inst [$block getInsts] {
   dict set ::instances [string map {\\ {}} [$inst getName]] $inst
 }
 
+# Escape the brackets of a flat name, as the database holds the released names
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
   if {![dict exists $::instances $name]} {
     error "eco: no instance $name in the layout"
@@ -53,7 +58,7 @@ proc port_net {name} {
 
 # Return the net of a new-netlist net, making it on first use
 proc new_net {name} {
-  set net_name "eco_$name"
+  set net_name [escaped "eco_$name"]
   set net [[ord::get_db_block] findNet $net_name]
   if {$net == "NULL"} {
     set net [odb::dbNet_create [ord::get_db_block] $net_name]
@@ -118,7 +123,7 @@ proc eco_register {name cell scan reference} {
   if {$master == "NULL"} {
     error "eco: no cell $master_name"
   }
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master [escaped $name]]
   dict set ::instances $name $inst
   set peer [find_inst $reference]
   foreach pin [expr {$scan ? {CLK SE} : {CLK}}] {
@@ -139,7 +144,7 @@ proc eco_gate {name cell} {
   if {$master == "NULL"} {
     error "eco: no cell $cell"
   }
-  set inst [odb::dbInst_create [ord::get_db_block] $master "eco_$name"]
+  set inst [odb::dbInst_create [ord::get_db_block] $master [escaped "eco_$name"]]
   dict set ::instances "eco_$name" $inst
   lappend ::new_cells $inst
 }

@@ -341,43 +341,68 @@ def main():
                 lines.append(f"eco_output {{{name}}} {pin} {{{resolve(net)}}}")
     lines.append("")
 
-    # Add the gates and their nets
-    lines.append("# Gates of the cones")
-    net_names = {}
+    # Collect the loads of the gates and of the register inputs
+    gate_loads = []
     for name in sorted(gates):
         cell, pins = new["instances"][name]
+        for pin, net in sorted(pins.items()):
+            if directions[cell][pin] != "output":
+                gate_loads.append((name, pin, resolve(net)))
+    register_loads = []
+    for key in targets:
+        cell, pins = new["instances"][new_flops[key]]
+        register = new_flops[key] if key in added else old_flops[key]
+        for pin, net in sorted(pins.items()):
+            if directions[cell][pin] != "output" and pin != "CLK":
+                register_loads.append((register, pin, resolve(net)))
+
+    # Give each released net that feeds two or more new loads a buffer of
+    # its own, so that the released driver sees one new load only
+    loaders = {}
+    for name, _, net in gate_loads + register_loads:
+        if net in sources and not source_ref(net).startswith("new"):
+            loaders.setdefault(net, set()).add(name)
+    counts = {net: len(names) for net, names in loaders.items()}
+    fanout = {net: f"fanout_{index}" for index, net in enumerate(sorted(net for net, count in counts.items()
+                                                                      if count >= 2))}
+
+    def reference(net):
+        if net in fanout:
+            return f"new {{{fanout[net]}_net}}"
+        if net in sources:
+            return wrap(source_ref(net))
+        return f"new {{{net}}}"
+
+    lines.append("# Gates of the cones, and buffers in front of released nets")
+    for name in sorted(gates):
+        cell, pins = new["instances"][name]
+        lines.append(f"eco_gate {{{name}}} {cell}")
+    for net, name in sorted(fanout.items(), key=lambda item: item[1]):
+        cell = "BUFx4_ASAP7_75t_R" if counts[net] > 4 else "BUFx2_ASAP7_75t_R"
         lines.append(f"eco_gate {{{name}}} {cell}")
     lines.append("")
     lines.append("# Connections: instance, pin, net")
     for name in sorted(gates):
         cell, pins = new["instances"][name]
         for pin, net in sorted(pins.items()):
-            net = resolve(net)
             if directions[cell][pin] == "output":
-                lines.append(f"eco_connect {{{name}}} {pin} new {{{net}}}")
-            elif net in sources:
-                lines.append(f"eco_connect {{{name}}} {pin} {wrap(source_ref(net))}")
-            else:
-                lines.append(f"eco_connect {{{name}}} {pin} new {{{net}}}")
+                lines.append(f"eco_connect {{{name}}} {pin} new {{{resolve(net)}}}")
+    for name, pin, net in gate_loads:
+        lines.append(f"eco_connect {{{name}}} {pin} {reference(net)}")
+    for net, name in sorted(fanout.items(), key=lambda item: item[1]):
+        lines.append(f"eco_connect {{{name}}} A {wrap(source_ref(net))}")
+        lines.append(f"eco_connect {{{name}}} Y new {{{name}_net}}")
     lines.append("")
 
     # Drive each target's D pin
     lines.append("# Register inputs")
-    for key in targets:
-        cell, pins = new["instances"][new_flops[key]]
-        register = new_flops[key] if key in added else old_flops[key]
-        for pin, net in sorted(pins.items()):
-            if directions[cell][pin] == "output" or pin == "CLK":
-                continue
-            net = resolve(net)
-            if net in sources:
-                reference = source_ref(net)
-            else:
-                reference = f"new {{{net}}}"
-            lines.append(f"eco_input {{{register}}} {pin} {wrap(reference)}")
+    for register, pin, net in register_loads:
+        lines.append(f"eco_input {{{register}}} {pin} {reference(net)}")
     lines.append("")
-    lines.append(f"# {len(added)} registers added, {len(changed)} released registers rewired, {len(gates)} gates")
+    lines.append(f"# {len(added)} registers added, {len(changed)} released registers rewired, {len(gates)} gates, "
+                 f"{len(fanout)} buffers")
     Path(args.out).write_text("\n".join(lines) + "\n")
+    log(f"{len(fanout)} released nets get a buffer in front of their new loads")
     log(f"wrote {args.out}")
 
 

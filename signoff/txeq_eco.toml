@@ -95,14 +95,14 @@ reason = "The clock controllers run on the port clocks and set the root gate ena
 [[crossing]]
 scheme = "other"
 from = ["u_clkctl.u_dsp_rst_sync.stage2"]
-to = ["u_regs.u_regs_dsp.*", "u_eq.ram_ce", "u_eq.ram_we", "u_eq.tap_done", "u_eq.tap_state", "u_dfifo.wr_clear", "u_regs.u_regs_apb.u_alive_sync.stage1"]
+to = ["u_regs.u_regs_dsp.*", "u_eq.ram_ce", "u_eq.ram_we", "u_eq.tap_done", "u_eq.tap_state", "u_dfifo.wr_clear", "u_dfifo.wr_cont", "u_regs.u_regs_apb.u_alive_sync.stage1"]
 modes = ["shift", "capture"]
 reason = "Not a crossing. Synthesis built the test-mode bypass of the dsp reset synchronizer as one OA222 cell, (~test_mode | dsp_rst_n) & (test_mode | stage2) & (dsp_rst_n | stage2). Its last term keeps a path from stage2 that case analysis cannot close, although with test_mode at 1 the cell gives dsp_rst_n whatever stage2 is."
 
 [[crossing]]
 scheme = "other"
 from = ["dsp_rst_n"]
-to = ["u_regs.u_regs_dsp.*", "u_eq.ram_ce", "u_eq.ram_we", "u_eq.tap_done", "u_eq.tap_state", "u_dfifo.wr_clear", "u_regs.u_regs_apb.u_alive_sync.stage1"]
+to = ["u_regs.u_regs_dsp.*", "u_eq.ram_ce", "u_eq.ram_we", "u_eq.tap_done", "u_eq.tap_state", "u_dfifo.wr_clear", "u_dfifo.wr_cont", "u_regs.u_regs_apb.u_alive_sync.stage1"]
 modes = ["func"]
 reason = "Not a crossing. The last term of the same OA222 bypass cell keeps a path from dsp_rst_n. With test_mode at 0 the cell gives stage2 whatever dsp_rst_n is, so the dsp domain reset and the dsp-alive flag come only from the synchronizer."
 

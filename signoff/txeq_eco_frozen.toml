@@ -4,7 +4,7 @@
 [frozen]
 start = "build/flow/results/asap7/txeq/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# 36 new registers and 8 swept cells. The new cells replace 308 fillers,
+# 36 new registers and 8 swept cells. The new cells replace 357 fillers,
 # which the placement check does not compare.
 except = [
   "u_dfifo.dip_flagged$_SDFFE_PP0P_",
