@@ -520,3 +520,41 @@ def test_stream_clip_and_multiplier():
         limit = threshold_of[out.frame] / 4 * 1.01 + 1
         assert math.hypot(out.dac_i, out.dac_q) <= limit
     print("thresholds", [b.threshold for b in blocks], "lambda", [b.lam for b in blocks])
+
+
+# DAC FIFO slip status
+
+def bursts(lengths, gap):
+    writes = []
+    for length in lengths:
+        writes += [True] * length + [False] * gap
+    return writes
+
+
+@pytest.mark.parametrize("phase", [0.0, 100.0, 300.0, 450.0, 700.0, 888.0])
+def test_fifo_equal_rates_never_slip(phase):
+    writes = bursts([3, 64, 100, 5000], 7) + [True] * 3000
+    assert model.fifo_slips(writes, 888.9, 888.9, phase) == []
+
+
+def test_fifo_slow_dac_overflows_then_underflows():
+    events = model.fifo_slips([True] * 30000, 888.9, 888.9 * 1.001, 50.0)
+    kinds = [kind for _, kind in events]
+    assert kinds[0] == "overflow"
+    assert "underflow" in kinds
+
+
+def test_fifo_fast_dac_underflows_only():
+    events = model.fifo_slips([True] * 30000, 888.9, 888.9 / 1.001, 50.0)
+    kinds = {kind for _, kind in events}
+    assert kinds == {"underflow"}
+
+
+def test_fifo_dip_in_last_words_of_a_burst():
+    # Find the first dip of a long burst, then end a burst one word after it
+    dsp, dac = 888.9, 888.9 / 1.001
+    first = model.fifo_slips([True] * 30000, dsp, dac, 50.0)[0][0]
+    length = int(first / dsp)
+    for extra in (0, 1, 2):
+        events = model.fifo_slips([True] * (length + extra) + [False] * 50, dsp, dac, 50.0)
+        assert [kind for _, kind in events][:1] == ["underflow"]

@@ -494,3 +494,71 @@ class Stream:
         self.blocks.append(BlockRecord(self.frame, len(self.blocks), first_cycle,
                                        self.active_set, self.bypass, threshold,
                                        peak, lam, trace))
+
+
+# DAC FIFO slip status (release 1.1)
+
+class DacFifo:
+    """Cycle model of the DAC FIFO and its slip rules, without the crossing to pclk.
+
+    The write pointer reaches the read side through two dac_clk flops, and
+    an overflow seen by the lap compare counts two dac_clk cycles later.
+    """
+
+    PRIME_LEVEL = 4
+
+    def __init__(self):
+        self.mem = [(0, 0)] * 8
+        self.wptr = 0
+        self.last_commit = False
+        self.wptr_seen = [0, 0]
+        self.rptr = 0
+        self.dac_valid = False
+        self.dip_flagged = False
+        self.lap_pipe = [False, False]
+        self.events = []
+
+    def write(self, valid):
+        """One dsp_clk edge with w_valid as given."""
+        if valid:
+            self.mem[self.wptr % 8] = ((self.wptr >> 3) & 1, int(self.last_commit))
+            self.wptr = (self.wptr + 1) % 16
+        self.last_commit = valid
+
+    def read(self, time):
+        """One dac_clk edge at the given time."""
+        if self.lap_pipe[1]:
+            self.events.append((time, "overflow"))
+        level = (self.wptr_seen[1] - self.rptr) % 16
+        read_now = (self.dac_valid or level >= self.PRIME_LEVEL) and level != 0
+        lap, cont = self.mem[self.rptr % 8]
+        if not self.dac_valid and level != 0 and cont and not self.dip_flagged:
+            self.events.append((time, "underflow"))
+            self.dip_flagged = True
+        if self.dac_valid:
+            self.dip_flagged = False
+        self.lap_pipe = [read_now and lap != (self.rptr >> 3) & 1, self.lap_pipe[0]]
+        self.wptr_seen = [self.wptr, self.wptr_seen[0]]
+        if read_now:
+            self.rptr = (self.rptr + 1) % 16
+        self.dac_valid = read_now
+
+
+def fifo_slips(writes, dsp_period, dac_period, dac_phase=0.0):
+    """Slip events of a write schedule (one w_valid a dsp_clk cycle) at the given clock periods.
+
+    Returns the (time, kind) events in time order, kind overflow or underflow.
+    """
+    fifo = DacFifo()
+    end = len(writes) * dsp_period + 40 * dac_period
+    edges = [(cycle * dsp_period, 0, cycle) for cycle in range(len(writes))]
+    read_time = dac_phase
+    while read_time < end:
+        edges.append((read_time, 1, None))
+        read_time += dac_period
+    for time, side, cycle in sorted(edges):
+        if side == 0:
+            fifo.write(writes[cycle])
+        else:
+            fifo.read(time)
+    return fifo.events
