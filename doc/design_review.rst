@@ -7,7 +7,8 @@ plan added the cases R2-1 to R2-6. Each row gives the failing case, its
 severity, the fix, the test or run that covers it and its state. Every fix was
 in the specification and the RTL from the start. The states below are those of
 commit 424540f at 64 points, and of run 06 for DR-5, DR-6, DR-7, DR-9 and
-R2-1. Bench runs go through ``signoff run --only design,bench``, the
+R2-1. DR-10 to DR-15 are findings on the plan of release 1.1, the DAC FIFO
+slip status, and their states are those of run 08. Bench runs go through ``signoff run --only design,bench``, the
 controller simulation through ``tools/clkctl_sim.sh`` and ``make
 clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
 ``make check-layout``.
@@ -151,3 +152,71 @@ clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
      - u_eq takes the bypass bit at each block's first point.
      - bench run ``test=framing`` (bypass changed during traffic)
      - passes: every block is wholly bypassed or wholly equalized
+   * - DR-10
+     - Release 1.1. If ``cont`` is only "a word was written in the previous
+       cycle", a dac_clk reset alone raises ``wr_clear`` while the datapath
+       runs on, so the first word after the clear carries cont = 1 and the
+       primed read side flags an underflow that never happened.
+     - major
+     - ``cont`` is the previous cycle's committed write (``w_valid`` with
+       ``wr_clear`` low), so every clear cause zeroes it.
+     - bench run ``test=fifo_equal`` (dac reset alone, dsp reset alone and
+       mute, each at read-pointer phases 0, 5, 10 and 15, at two offsets)
+     - passes: neither bit is set in any case (run 08); a copy whose cont bit
+       ignores the flush fails it
+   * - DR-11
+     - Release 1.1. With dac_clk 0.1% slow, the read of an entry meets its
+       overwrite for tens of reads, so the lap compare samples a changing bit
+       on a path that no listed crossing covers.
+     - major
+     - The compare goes into ``lap_mismatch`` and then ``lap_mismatch_late``
+       before it raises the request. The path is listed as its own crossing
+       (scheme other), and the qualified entry of ``u_dfifo.mem`` gains the
+       underflow targets.
+     - sign-off crossing check on the ECO netlist; bench run
+       ``test=fifo_slip`` (dac_clk 0.1% slow)
+     - passes: crossings 20 of 20 (run 08); FIFO_OVERFLOW reads set within
+       10 pclk cycles of the first skip at the DAC port, after word 2753
+   * - DR-12
+     - Release 1.1. The new STATUS bits enter the read cones of
+       ``apb_prdata[5:4]``, so the old gates of those cones lose their loads
+       and are swept, which the frozen placement check counts.
+     - major
+     - The frozen table keeps ports, pins, pin order, outline, placement and
+       clock tree, and lists the new registers and the swept cells under
+       except with their reason.
+     - sign-off frozen check of the ECO layout, with its figures in the run
+       record
+     - passes: 220 cells added, 8 removed (the swept cells), 0 resized and 0
+       moved (run 08)
+   * - DR-13
+     - Release 1.1. With dac_clk 0.1% fast, a first dip in the last words of
+       a burst is missed if the underflow is seen only when a word is read,
+       because those words never reach the prime level.
+     - major
+     - The underflow counts once per dip as soon as a continuation word is
+       visible at the read pointer with ``dac_valid`` low.
+     - bench run ``test=fifo_slip`` (a burst whose first dip falls at word
+       3006 of 3008)
+     - passes: FIFO_UNDERFLOW is set although the last two words never reach
+       the DAC (run 08); a copy that looks only at primed reads fails it
+   * - DR-14
+     - Release 1.1. A sustained overflow lets the write side run 16 words
+       ahead, so the read side sees an empty FIFO and FIFO_UNDERFLOW follows.
+     - minor
+     - None in logic. The register table says that FIFO_UNDERFLOW can follow
+       FIFO_OVERFLOW and that only FIFO_OVERFLOW gives the direction.
+     - bench run ``test=fifo_slip`` past the wrap
+     - passes: the dip came 8.0 us after the first overwrite, FIFO_UNDERFLOW
+       was set after FIFO_OVERFLOW (run 08)
+   * - DR-15
+     - Release 1.1. If every new flop became a scan flop, the eight new
+       synchronizer flops would join the chains, and a chain that ends on a
+       first stage fails the crossing check.
+     - major
+     - Only the 28 new functional flops are stitched, each behind a register
+       of its own clock. The synchronizer flops stay out.
+     - scan shift simulation on the ECO netlist with the new chain lengths,
+       and the crossing check
+     - passes: 16 chains shift, dsp_clk chains 960 to 976 (1.6% apart), 37 on
+       dac_clk and 285 on pclk (run 08); crossings 20 of 20

@@ -726,6 +726,18 @@ bit for bit. Each run is one ``+test`` name.
    * - ``scan``
      - test_mode and scan_en on the ports, and the capture pulses, on the RTL
        and on every netlist
+   * - ``fifo_equal`` (release 1.1)
+     - the slip status at equal rates at six dac_clk offsets, with bursts,
+       gaps and back-to-back frames, and after a dac reset, a dsp reset and
+       a mute alone at four read-pointer phases: neither bit is set
+   * - ``fifo_slip`` (release 1.1)
+     - dac_clk 0.1% slow (FIFO_OVERFLOW within 10 pclk cycles of the first
+       skipped word, then FIFO_UNDERFLOW after the wrap) and 0.1% fast
+       (FIFO_UNDERFLOW at the first dip, also for a dip in the last words of
+       a burst)
+   * - ``fifo_status`` (release 1.1)
+     - apb_presetn alone, a clearing write at every pclk cycle around the
+       set, events during the handshake, writes of 0 and of other bits
 
 The sign-off runs the testbench on the RTL, and on the synthesized and routed
 netlists from three random start states and from all ones. The project's own
@@ -790,13 +802,17 @@ These benches leave the following untested:
 - MU_SHIFT, PEAK_LIMIT, LAMBDA_MAX and the FIR coefficients are never written
   during traffic. The case generator builds both allowed outputs of a control
   change only with LAMBDA_MAX at 0.
-- dsp_clk and dac_clk always run at the same period with one phase, and pclk
-  at 10 ns.
+- dsp_clk always runs at 888.9 ps and pclk at 10 ns. dac_clk runs at the
+  same period at six offsets, and 0.1% and 20% off it only in the slip runs.
 - The netlist benches run without delays.
 - scan_en changes outside the tester rule of the interface specification are
   reported but not judged (a cut or extra pulse is expected there).
-- The DAC FIFO has no overflow check, so a dac_clk slower than dsp_clk is not
-  caught by the block.
+- The slip runs do not show that a dac_clk reset drops a pending slip event,
+  that an underflow counts once per dip, or an event that arrives while the
+  acknowledge returns. Their 10 pclk bound is taken from the skip or dip at
+  the DAC port, which trails the overwrite by about 3 ns.
+- The same-cycle clearing test assumes that an APB read and write act at the
+  same phase of a transfer, which holds in this RTL.
 - The equivalence of the RTL and the synthesized netlist rests on 20,000
   random cycles for 51 of 42,374 compare points in the FFT rotators, where the
   proof did not finish (run 06).
