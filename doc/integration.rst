@@ -5,16 +5,20 @@ txeq is a flat hard block of 212.112 x 132.570 um with 11 SRAM macros inside.
 You place four copies in the modem, one per transmit chain. Each copy takes
 samples on dsp_clk from the west edge, drives the DAC PHY on dac_clk from the
 east edge, and is programmed over APB from the north edge. This page gives
-what the top level must provide and what it receives. The figures come from
-run 06 (``make signoff`` from a clean checkout of commit 480e7ba), unless
-a row names another run.
+what the top level must provide and what it receives. It describes release
+1.1, the functional ECO that adds the DAC FIFO slip status to release 1.0.
+Clock, power and timing figures come from run 08 (the sign-off of the ECO
+layout), unless a row names another run.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed layout that ``make gds``
+``make views`` builds every view from the ECO layout that ``make eco``
 leaves, under ``build/views``. The LEF and the Liberty models are also
 committed in ``views/``, and the sign-off compares them with a fresh build.
+The LEF keeps every pin of release 1.0 in the same shape and place, so a top
+built on release 1.0 takes release 1.1 without change. The release 1.0 views
+stay in ``views/release-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -44,11 +48,15 @@ committed in ``views/``, and the sign-off compares them with a fresh build.
        the three are the same extraction
    * - SDC
      - ``sdc/txeq_func.sdc``, ``sdc/txeq_shift.sdc``, ``sdc/txeq_capture.sdc``
-     - the constraints the block is signed off with
+     - the constraints the block is signed off with, self-contained
 
-The SDC files set their port budgets against the mean clock arrival at the
-block's registers with the procedures of the sign-off tool's ``sdc.tcl``, so
-timing the block flat needs that file where the SDC sources it.
+The SDC views give every port delay as a plain number, counted from the
+clock arrival at the register nearest the mean arrival, which a comment above
+each group names with its early and late values at SS. They source no file,
+and each is read back in a fresh OpenROAD session when it is built. The
+numbers hold for SS. Against the project's own constraints, input slacks
+agree within 0.05 ps, and output slacks read 4 to 34 ps lower, because a
+plain number carries no reconvergence credit.
 
 The Liberty models are written from constraints without the input driver, so
 that the driver of your own netlist is not counted twice. Their clock pins
@@ -150,57 +158,64 @@ pins, mux and root gates included (late arrivals, derates included).
      - FF skew (ps)
    * - func, capture
      - dsp_clk
-     - 232.4 to 274.0
-     - 41.6
-     - 141.1 to 165.2
-     - 24.1
+     - 232.8 to 274.8
+     - 42.0
+     - 141.3 to 165.6
+     - 24.3
    * - func, capture
      - dac_clk
-     - 227.6 to 230.3
-     - 2.7
-     - 137.8 to 140.1
-     - 2.3
+     - 227.7 to 233.6
+     - 5.9
+     - 138.0 to 140.9
+     - 3.0
    * - func
      - pclk
-     - 235.2 to 242.8
-     - 7.5
-     - 141.7 to 146.2
-     - 4.5
+     - 235.6 to 244.9
+     - 9.4
+     - 141.9 to 147.6
+     - 5.7
    * - shift
      - scan_clk
-     - 247.5 to 304.5
-     - 57.0
-     - 151.8 to 182.9
-     - 31.1
+     - 247.8 to 305.4
+     - 57.6
+     - 152.0 to 183.4
+     - 31.4
    * - shift
      - dsp_clk (controller and synchronizers)
-     - 257.4 to 257.8
+     - 257.5 to 257.9
      - 0.4
      - 161.9 to 162.3
      - 0.4
    * - shift
      - dac_clk (controller and synchronizers)
-     - 227.6 to 228.2
+     - 227.7 to 228.2
      - 0.5
-     - 139.8 to 140.1
+     - 139.9 to 140.2
      - 0.3
    * - capture
      - scan_clk (pclk flops)
-     - 247.5 to 255.0
-     - 7.5
-     - 151.8 to 156.3
-     - 4.5
+     - 247.8 to 257.2
+     - 9.4
+     - 152.0 to 157.7
+     - 5.7
 
-The specification allows 350 ps of insertion and 80 ps of skew at SS in each
-fast domain. The Liberty models carry the same insertion at their corners,
+These figures come from the mode checks of ``make eco`` (run 08). The ECO's
+new flops hang on existing leaf nets, which moved dac_clk's skew at SS from
+2.7 to 5.9 ps and pclk's from 7.5 to 9.4 ps. The specification allows 350 ps
+of insertion and 80 ps of skew at SS in each fast domain. The Liberty models carry the same insertion at their corners,
 with func at TT as well.
 
 The DAC FIFO absorbs any phase between dsp_clk and dac_clk, but not a
 difference in frequency. The two PLLs must share a reference, so that the
 clocks run at exactly the same rate. The FIFO primes at four of its eight
-words and has no overflow check. A simulation of the FIFO alone with dac_clk
-0.1% slower lost 8 words after about 2,800, and with dac_clk 0.1% faster the
-FIFO ran dry and primed again, which drops ``dac_valid`` for a few cycles.
+words. With dac_clk 0.1% slower the testbench sees 8 words lost after about
+2,750, and with dac_clk 0.1% faster the FIFO runs dry and primes again, which
+drops ``dac_valid`` for a few cycles. From release 1.1 firmware can see this:
+STATUS bit 4 FIFO_OVERFLOW is set when a word is overwritten unread (dac_clk
+slow), and bit 5 FIFO_UNDERFLOW when ``dac_valid`` falls inside a stream
+(dac_clk fast, or a sustained overflow after about 8 us). Both are sticky and
+cleared by writing 1. Either bit means that the clocks break the rule of a
+shared reference. The interface specification gives the rules.
 
 Port budgets and loads
 ----------------------
@@ -341,15 +356,15 @@ paused and running, and judges every placement that keeps to the table.
      - Netlist
      - Pulses per capture
      - Functional pulses during shift
-   * - ``tools/clkctl_sim.sh`` (run 06)
+   * - ``tools/clkctl_sim.sh`` (run 08)
      - RTL
      - exactly 2 on every gate, full width
      - none
-   * - ``make clkctl-net-sim`` (run 06)
+   * - ``make clkctl-net-sim`` (run 08)
      - synthesized
      - exactly 2 on every gate, full width
      - none
-   * - ``make clkctl-net-sim`` (run 06)
+   * - ``make clkctl-net-sim`` (run 08)
      - routed
      - exactly 2 on every gate, full width
      - none
@@ -375,17 +390,17 @@ Power
      - Value
      - Source
    * - Power at the workload, TT
-     - 97.1 mW, of which 38.8 mW in the 11 macro instances
-     - sign-off, run 06
+     - 97.2 mW
+     - sign-off, run 08
    * - Standard-cell power, sustained workload, TT
      - 65.9 mW
-     - ``make idle-ratio``, run 06
+     - ``make idle-ratio``, run 08
    * - Standard-cell power, muted with clocks running, TT
-     - 1.40 mW, 2.1% of the workload (limit 15%)
-     - ``make idle-ratio``, run 06
+     - 1.45 mW, 2.2% of the workload (limit 15%)
+     - ``make idle-ratio``, run 08
    * - Static IR drop of the block, each rail
      - 0.98% of 0.7 V (6.9 mV)
-     - sign-off, run 06
+     - sign-off, run 08
 
 The sign-off's power covers the whole workload run, its start-up included,
 and the idle ratio compares windows with the pipeline full and muted. The IR

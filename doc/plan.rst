@@ -848,3 +848,49 @@ The following is known and left open in 1.0:
 - The netlist simulations run without delays.
 - The block places 80,625 cells against a first estimate of 52,000. The plan
   is corrected to 81,000 at 64 points (see Size).
+
+Release 1.1
+-----------
+
+Release 1.1 adds the DAC FIFO slip status (see DAC FIFO) as a functional ECO
+on the routed release 1.0 layout. The 1.0 RTL, constraints, scripts and
+tests are unchanged, and ``make`` still rebuilds the 1.0 database from them.
+``eco/release_1_1.patch`` changes the RTL and the testbench of a copy in
+``build/eco/src``, which is synthesized with the same script. ``make eco``
+then copies the fan-in cones of the 36 new registers and of
+``apb_prdata[5:4]`` into the routed 1.0 database, reuses 24 gates that already
+stand there on the same nets, buffers each released net that feeds two or
+more new gates, and sweeps the 8 gates of the old read cones. The 28 new
+functional flops are scan flops stitched behind a register of their own
+clock, and the 8 new synchronizer flops stay out of the chains. Every new cell
+goes on a run of fillers near its loads, so no released cell moves, and the
+changed nets are routed incrementally. Each mode met the 3 ps hold margin on
+the extracted wires, so the repair step added nothing, and the stock finish
+filled M5 and merged the GDS. The stage takes about 4 minutes on 8 threads.
+
+The sign-off configuration ``signoff/txeq_eco.toml`` includes the same locked
+limits and a frozen table against the 1.0 routed layout, which keeps its
+ports, pins, pin order, outline, placement and clock tree, with the new
+registers and the swept cells listed. Fillers are not compared by that check,
+so the 357 fillers under the new cells are counted in the run record only.
+Its goal is at most 300 added cells.
+
+Run 08 signed off the ECO layout (see its record). It was run in the working
+tree on the inputs of commit 4e4639e, not from a clean checkout, and the
+release run of 1.1 has not been run. CI passed 14 of 14 steps on a clean
+checkout of commit 5fb8fc3.
+
+The following is known and left open in 1.1, besides what release 1.0 lists:
+
+- The design rule deck ran on five more draws of 62 windows on the 1.1
+  layout, 192 of the 308 windows in all, with no violation. 116 windows are
+  still unchecked.
+- The slip status is tested on the RTL and, through the sign-off's
+  gate-level runs, on the synthesized and routed netlists without delays.
+  The crossing of the lap compare (scheme other) is taken on its reason.
+- The sign-off's mutants were drawn with the default seed, and none fell in
+  the new logic. Planted bugs in copies of the RTL stand in for them (the
+  testbench caught all ten).
+- ``make signoff-1.0`` was written for this release and has not been run end
+  to end. Its views were checked equal to the committed release 1.0 views
+  with the 1.0 layout rebuilt in this session.

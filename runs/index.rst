@@ -151,3 +151,14 @@ clock tree, clocks are ideal and hold is not judged.
      - 80,625
      - 26,649
      - release 1.0
+   * - 08
+     - 4e4639e
+     - release 1.1 ECO on the 1.0 layout, sign-off in the working tree, PASS
+     - +34.6
+     - 0.0
+     - +5.0
+     - 0
+     - 0 router violations, DRC deck clean (default draw and seeds 1 to 5)
+     - 80,837
+     - 26,649
+     - release 1.1 ECO

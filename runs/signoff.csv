@@ -14,3 +14,18 @@ txeq,setup_slack_ns,0.034602
 txeq,synth_cells,75629
 txeq,timed_endpoints,98021
 txeq,wire_length_um,333052
+txeq_eco,bench_latency_cycles,177
+txeq_eco,bench_samples_per_cycle,1
+txeq_eco,cell_area_um2,12928.8
+txeq_eco,core_area_um2,26649.3
+txeq_eco,die_area_um2,28119.7
+txeq_eco,excepted_endpoints,2712
+txeq_eco,exceptions,43
+txeq_eco,hold_slack_ns,0.005048
+txeq_eco,max_delays_ns,6.7778
+txeq_eco,period_ns,0.8889
+txeq_eco,power_mw,97.239
+txeq_eco,setup_slack_ns,0.034586
+txeq_eco,synth_cells,75584
+txeq_eco,timed_endpoints,98245
+txeq_eco,wire_length_um,337749

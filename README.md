@@ -10,53 +10,63 @@ capture modes. The modem places four copies, one per transmit chain.
 
 ![Routed layout](doc/images/txeq_routed.png)
 
-The routed layout of run 06: the block builder memories on the west edge, the
-transform delay memories and the tap memories on the south and north edges,
-the rate buffer near the east end. `make readme-picture` makes the picture.
+The routed layout of run 06 (release 1.0): the block builder memories on the
+west edge, the transform delay memories and the tap memories on the south
+and north edges, the rate buffer near the east end. Release 1.1 adds 220
+cells on fillers beside the DAC FIFO and the registers, which does not show
+at this scale. `make readme-picture` makes the picture.
 
 ## Status
 
-Release 1.0 is commit 9345522. The design is **signed off**: `make signoff`
-from a clean checkout of commit 480e7ba with an empty home folder (run 06)
-gave SIGNOFF PASS with an empty `signoff/pending`, and every project check
-passed. The release run on commit 9345522 (run 07, `signoff run
-signoff/txeq.toml --release`) gave SIGNOFF PASS as well. The figures below
-come from run 06 on commit 480e7ba.
+Release 1.1 adds two sticky STATUS bits, FIFO_OVERFLOW and FIFO_UNDERFLOW,
+which show a slip between dsp_clk and dac_clk in the DAC FIFO. It is a
+functional ECO on the routed release 1.0 layout: `eco/release_1_1.patch`
+changes the RTL and the testbench of a copy, and `make eco` brings the
+changed registers' cones into the 1.0 database without moving a released
+cell. It also makes the hand-off SDC views self-contained, lets the
+controller benches tell the two clock domains' enables apart, and ran the
+design rule deck over 192 of the die's 308 windows.
+
+Run 08 signed off the ECO layout built in the working tree from the inputs
+of commit 4e4639e, with `signoff run signoff/txeq_eco.toml --record` and
+every project check (`make eco-check`). It gave SIGNOFF PASS with an empty
+`signoff/pending`, and every project check passed. The run record
+`runs/r08-release-1-1-eco.rst` gives the figures, and those below come from
+run 08. It was not `make signoff` from a clean checkout, and the release run of
+1.1 (`--release`) has not been run, so release 1.1 is not yet stated as
+released.
+
+Release 1.0 is commit 9345522 and stays buildable: `make signoff-1.0`
+rebuilds it and signs it off with `signoff/txeq.toml` against the views in
+`views/release-1.0`. Its figures are in the record of run 06.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, every mode | 888.9 ps period | slack +34.6 ps (func, capture), +127.5 ps (shift) | sign-off, run 06 | met |
-| Hold at FF, every mode | 0 ps | slack +4.4 ps (capture), +5.0 ps (func), +8.3 ps (shift) | sign-off, run 06 | met |
-| Crossings and asynchronous inputs | 5.889 ns (scan_en), 888.9 ps (the rest) | every bound met, the tightest apb_presetn at +127.5 ps | sign-off, run 06 | met |
+| Setup at SS, every mode | 888.9 ps period | slack +34.6 ps (func, capture) | sign-off, run 08 | met |
+| Hold at FF, every mode | 0 ps | slack +5.0 ps | sign-off, run 08 | met |
+| Crossings and asynchronous inputs | 5.889 ns (scan_en), 888.9 ps (the rest) | every listed crossing judged, 20 of 20 items | sign-off, run 08 | met |
+| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | 220 cells added (goal 300), 8 swept, 0 resized, 0 moved | sign-off, run 08 | met |
 | Latency, sample in to DAC port | 360 cycles | 177 cycles | bench, workload run | met |
 | Throughput | 1 sample a cycle | 1.0 | bench, workload run | met |
-| Insertion and skew per fast domain, SS, every mode | 350 ps, 80 ps | dsp_clk 274.0 and 41.6 ps, dac_clk 230.3 and 2.7 ps (func, capture); scan_clk 304.5 and 57.0 ps (shift) | mode checks in `make gds`, run 06 | met |
-| Capture pulses per controller | exactly two full-rate pulses per capture, none in shift | two and none, on the RTL and on the synthesized and routed netlists | controller benches, run 06 | met |
-| Muted standard-cell power | 15% of the workload's | 2.1% (1.395 mW against 65.882 mW at TT) | `make idle-ratio`, run 06 | met |
-| SLVT share of cells | 35% | 5.1% | `make check-layout`, run 06 | met |
-| Die aspect | 1.6:1 | 212.112 x 132.570 um, 1.600:1 (core 207.792 x 128.250 um, 1.620:1) | `make check-layout`, run 06 | met |
-| Die area | 28,150 um2 | 28,119.7 um2 | sign-off goal, run 06 | met |
-| Utilization | 54% | 54.25% | `make check-layout`, run 06 | met |
-| Routing layers | M1 to M7, supply on M7 | M2 to M7 signal, M7 supply pins | sign-off routing, run 06 | met |
-| M5 density (technology LEF) | 15% to 90% a 20 um window | 15.7% to 39.6% after fill | `make check-density`, run 06 | met |
-| Static IR drop | 2.5% | 0.98% (6.9 mV) | sign-off, run 06 | met |
-| Power at the workload | none stated | 97.1 mW at TT | sign-off, run 06 | estimate |
-| Scan chains | 16, dsp_clk chains within 5% | 14 of 960 or 961 on dsp_clk, 30 on dac_clk, 281 on pclk, all shift on the routed netlist | `make scan-sim`, run 06 | met |
-| Planned size | 81,000 placed cells at 64 points (104,000 ceiling) | 80,625 placed cells, 75,629 after synthesis | layout and sign-off, run 06 | met |
-| Line and branch coverage | 90% | 98.8% of lines, 98.7% of branches | sign-off, run 06 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 caught, the five survivors shown equivalent at the ports in the specification | sign-off, run 06 | met |
+| Insertion and skew per fast domain, SS, every mode | 350 ps, 80 ps | dsp_clk 274.8 and 42.0 ps, dac_clk 233.6 and 5.9 ps (func, capture); scan_clk 305.4 and 57.6 ps (shift) | mode checks in `make eco`, run 08 | met |
+| Capture pulses per controller | exactly two full-rate pulses per capture, none in shift | two and none, on the RTL and on the synthesized and routed netlists | controller benches, run 08 | met |
+| Muted standard-cell power | 15% of the workload's | 2.2% (1.446 mW against 65.897 mW at TT) | `make idle-ratio`, run 08 | met |
+| SLVT share of cells | 35% | 5.1% | `make check-layout`, run 08 | met |
+| Die aspect | 1.6:1 | 212.112 x 132.570 um, 1.600:1 (core 1.620:1) | `make check-layout`, run 08 | met |
+| Utilization | 54% | 54.35% | `make check-layout`, run 08 | met |
+| M5 density (technology LEF) | 15% to 90% a 20 um window | 15.5% to 37.4% after fill | `make check-density`, run 08 | met |
+| Static IR drop | 2.5% | 0.98% (6.9 mV) | sign-off, run 08 | met |
+| Power at the workload | none stated | 97.2 mW at TT | sign-off, run 08 | estimate |
+| Scan chains | 16, dsp_clk chains within 5% | 14 of 960 to 976 on dsp_clk (1.6% apart), 37 on dac_clk, 285 on pclk, all shift on the routed netlist | `make scan-sim`, run 08 | met |
+| Design rules | no violation | 0 violations in 5 draws of 62 windows, 192 distinct windows of 308 | sign-off drc, seeds 1 to 5 | met on the windows checked |
 
-The specification derives each target, and the run records in `runs/` give
-each run's reports. The worst paths of every mode are listed in the record of
-run 06.
-
-No check is open. The following stay unmeasured, because the kit and the
-macro views leave them so, and the specification's Release section lists
-them with the rest:
+The following stay unmeasured, because the kit and the macro views leave them
+so, and the specification's Release sections list them with the rest:
 
 - The SRAM macros have typical views only, so timing and power through them
   are estimates.
-- The design rule deck runs on a sample of the die's windows.
+- The design rule deck runs on a sample of the die's windows; 116 of the 308
+  windows have not been checked on the release 1.1 layout.
 - ASAP7 has no LVS deck, so the layout is traced to the cell pins without
   device extraction.
 
@@ -66,27 +76,31 @@ them with the rest:
 make signoff
 ```
 
-rebuilds synthesis, the layout to GDS and the hand-off views from a clean
-checkout (about 12 minutes on 8 threads), runs the whole sign-off, writes its
-figures to `runs/signoff.csv`, and then runs the project's own checks:
+rebuilds release 1.0 (synthesis, the layout to GDS), applies the release 1.1
+ECO to its routed layout (`make eco`), builds the hand-off views from the ECO
+layout, runs the whole sign-off of `signoff/txeq_eco.toml` with `--record`,
+and then the project's own checks on the ECO layout (`make eco-check`):
 insertion and skew per mode, the floorplan and layout figures, M5 density,
 the idle ratio, the controller benches on the RTL and the netlists, and the
-scan shift and four-state checks on the routed netlist. The whole command
-took 45 minutes on 8 threads in run 06. It ends with `signoff: every step
-passed`.
+scan shift and four-state checks on the routed netlist. It ends with
+`signoff: every step passed`.
+
+```
+make signoff-1.0
+```
+
+does the same for release 1.0 alone, with its views in `build/views-1.0`.
 
 ```
 make views
 ```
 
-builds the hand-off views under `build/views` from the routed layout: the
+builds the hand-off views under `build/views` from the ECO layout: the
 merged GDS, the LEF abstract, a Liberty timing model per mode and corner, the
 routed netlist with and without supply pins, the SPEF per corner and the
-three mode SDCs. It also compares each timing model with the flat block on
-its port paths. `make update-views` copies the LEF, the Liberty models and the
-comparison into `views/`, where they are committed, and the sign-off checks
-that they equal a fresh build. The integration notes describe the views and
-what the top level must provide.
+three mode SDCs. `make update-views` copies the LEF, the Liberty models and
+the model check into `views/`, and `make update-eco` copies the ECO's frozen
+table into `signoff/`. The sign-off checks that both equal a fresh build.
 
 ## Test command
 
@@ -95,7 +109,8 @@ make ci
 ```
 
 CI runs it through `.ci/run`. It runs the model's self-test, the FFT size
-check, the testbench with coverage and mutants through the sign-off command,
+check, the testbench with coverage and mutants through the sign-off command
+for release 1.0 and for the patched sources of release 1.1,
 the flow through placement with its checks, the equivalence check of the
 placed netlist, the early sign-off on the placed layout, the floorplan check
 (die and core aspect), the scan shift simulation, the four-state reset check
@@ -124,8 +139,9 @@ with a line `N passed, N failed`.
 | `constraints/` | one SDC per mode: func, shift, capture |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, the hand-off views and the checks on them |
 | `scripts/` | CI, the FFT size check, the floorplan, layout, scan, power and view scripts |
-| `signoff/` | the locked limits, the sign-off configuration and the pending list |
-| `views/` | the committed LEF abstract and Liberty models, and their comparison with the flat block |
+| `signoff/` | the locked limits, the sign-off configurations of release 1.0 and 1.1, the ECO's frozen table and the pending list |
+| `eco/` | the release 1.1 patch of the RTL and the testbench |
+| `views/` | the committed LEF abstract and Liberty models of release 1.1, and their comparison with the flat block; release 1.0's in `views/release-1.0` |
 | `doc/` | the specification, the interface, the integration notes and the design review |
 | `runs/` | the table of runs, the sign-off figures and a record of each run that decided something |
 | `tools/` | tool command lines and scripts, with their versions |
