@@ -89,7 +89,7 @@ Ports
      - out
      - 32
      - pclk
-     - read data
+     - read data, valid with apb_pready, 0 while apb_pready is low
    * - apb_pready
      - out
      - 1
@@ -99,7 +99,7 @@ Ports
      - out
      - 1
      - pclk
-     - transfer error, valid with apb_pready
+     - transfer error, valid with apb_pready, 0 while apb_pready is low
    * - test_mode
      - in
      - 1
