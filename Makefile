@@ -112,8 +112,10 @@ readme-picture: gds
 early: $(PLACED_DEF)
 	signoff run signoff/txeq.toml --early $(PLACED_DEF) --out $(LAYOUT_DIR)/early
 
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(LAYOUT_CONFIG)
+# A layout given as FLOORPLAN_CHECK_DEF is read as it stands, with no rule
+# that could rebuild the released stages under another netlist
+check-floorplan: $(if $(FLOORPLAN_CHECK_DEF),,$(PLACED_DEF))
+	python3 scripts/check_floorplan.py --def $(or $(FLOORPLAN_CHECK_DEF),$(PLACED_DEF)) --config $(LAYOUT_CONFIG)
 
 # Refuse FFT sizes other than 64 and 128 at elaboration
 check-size:

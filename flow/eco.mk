@@ -113,6 +113,7 @@ eco: $(ECO_RESULTS)/6_final.gds $(STAMPS)/eco_modes.pass $(ECO_PICTURE) $(ECO_FR
 
 # The project's own checks on the ECO layout and its patched sources
 ECO_CHECKS = FINAL_RESULTS=$(ECO_RESULTS) SIM_CHECK_DEF=$(ECO_RESULTS)/6_final.def \
+  FLOORPLAN_CHECK_DEF=$(ECO_RESULTS)/6_final.def \
   SCAN_CHAIN_REPORT=$(ECO_SCAN_REPORT) CLKCTL_NET_FINAL=$(ECO_RESULTS)/6_final.v SYN_DIR=$(ECO_SYN_DIR) \
   POWER_WORKLOAD_BENCH=$(patsubst $(PROJECT_ROOT)/%,%,$(ECO_SRC))/tb/txeq_tb.sv RTL_ROOT=$(ECO_SRC)
 

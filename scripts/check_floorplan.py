@@ -12,6 +12,10 @@ from pathlib import Path
 # scan_en tree and the repair buffers, so 1.5 points are allowed either way.
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.5
+
+# Fill and decap of a routed layout, which utilization leaves out
+SPACERS = ("FILLER", "DECAP")
+
 # The die holds the plan's 1.6:1; the core, 2.16 um inside each die edge,
 # comes to about 1.62 and is held to 1.5%.
 ASPECT = 1.6
@@ -258,7 +262,8 @@ def main():
     core_width = (core[2] - core[0]) / dbu
     core_height = (core[3] - core[1]) / dbu
     aspect = core_width / core_height
-    used = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in components.values())
+    used = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in components.values()
+               if not item["master"].startswith(SPACERS))
     utilization = 100.0 * used / (core_width * core_height)
     die_width = (die[2] - die[0]) / dbu
     die_height = (die[3] - die[1]) / dbu
@@ -339,7 +344,7 @@ def main():
     halo_x = round(float(settings["MACRO_ROWS_HALO_X"]) * dbu)
     halo_y = round(float(settings["MACRO_ROWS_HALO_Y"]) * dbu)
     cells = {name: placed_box(item, sizes, dbu) for name, item in components.items()
-             if item["master"] not in macros and not item["master"].startswith("TAPCELL")}
+             if item["master"] not in macros and not item["master"].startswith(("TAPCELL",) + SPACERS)}
     intruders = [name for name, box in cells.items() for macro in macro_boxes.values()
                  if box[0] < macro[2] + halo_x and box[2] > macro[0] - halo_x
                  and box[1] < macro[3] + halo_y and box[3] > macro[1] - halo_y]
