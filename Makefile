@@ -136,7 +136,9 @@ signoff: gds eco views $(PLACED_DEF)
 # Release 1.0 alone: its layout, its views in build/views-1.0, its sign-off
 # and the project's own checks on it
 FINAL_CHECK_DEF = $(RESULTS)/6_final.def
-RELEASE_1_0_VIEWS = VIEW_VARIANT=base VIEWS_DIR=$(PROJECT_ROOT)/build/views-1.0 VIEW_SOURCE=480e7ba
+# The committed 1.0 views name 71fea8d, the last commit that changed their
+# layout's inputs
+RELEASE_1_0_VIEWS = VIEW_VARIANT=base VIEWS_DIR=$(PROJECT_ROOT)/build/views-1.0 VIEW_SOURCE=71fea8d
 
 signoff-1.0: gds $(PLACED_DEF)
 	$(MAKE) --no-print-directory views $(RELEASE_1_0_VIEWS)
