@@ -738,6 +738,24 @@ bit for bit. Each run is one ``+test`` name.
    * - ``fifo_status`` (release 1.1)
      - apb_presetn alone, a clearing write at every pclk cycle around the
        set, events during the handshake, writes of 0 and of other bits
+   * - ``fifo_single`` (release 1.1)
+     - a burst at 0.1% slow that ends with the word that overwrites the first
+       lost one, so exactly one word is lost: FIFO_OVERFLOW within 10 pclk
+       cycles at two pclk phases, and clear for good once cleared. Then one
+       frame at 20% slow, with the bit cleared 1, 2 and 3 pclk cycles after it
+       is set while later overwrites still cross: it must be set again
+   * - ``apb_rules`` (release 1.1)
+     - idle cycles with undefined addresses, each read-write register written
+       alone and all read back, 92 undefined addresses and one-bit neighbours
+       of the defined ones (PSLVERR, read 0, nothing changed), a tap write and
+       a swap hit by dsp_rst_n in their setup phase (PSLVERR), the last
+       control write before a stream, and a CTRL write on each pclk edge 2 to
+       12 after a dsp reset and after an APB reset (read back, DSP_READY, mute
+       followed, tap writes served, one frame checked against the model)
+
+Every run also checks that ``apb_prdata`` and ``apb_pslverr`` are 0 in each
+pclk cycle with ``apb_pready`` low, once apb_presetn has acted (paused in
+test mode).
 
 The sign-off runs the testbench on the RTL, and on the synthesized and routed
 netlists from three random start states and from all ones. The project's own
@@ -797,6 +815,101 @@ equivalent at the ports for the reasons below, so no test can kill them.
        ``out_valid`` stays low until the first block after the restart has
        read its half afresh, so no output uses those reads.
 
+Release 1.1 changes two modules, so their mutants were drawn apart from the
+rest. ``signoff/txeq_eco_mutants.toml`` includes the ECO configuration and
+keeps every unit that the patch leaves alone out of the draw, so that each draw
+of 50 falls in ``txeq_dfifo``, ``txeq_regs_apb`` and the top's wiring. Under
+the default seed and seeds 1 to 4 (run 10), the benches of run 08 missed the
+bars in three of the five draws. Most survivors were single overwrites and
+overflow events during the handshake, which the long overwrite runs of
+``fifo_slip`` hide, and register rules that no run checked. The runs
+``fifo_single`` and ``apb_rules`` and the check of ``apb_prdata`` and
+``apb_pslverr`` outside transfers were then written against this
+specification, and every draw passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, before and after
+     - Control logic, before and after
+   * - default
+     - 96.7%, 100%
+     - 70%, 90%
+   * - seed 1
+     - 90.0%, 96.7%
+     - 90%, 95%
+   * - seed 2
+     - 76.7%, 86.7%
+     - 70%, 85%
+   * - seed 3
+     - 83.3%, 90.0%
+     - 90%, 95%
+   * - seed 4
+     - 80.0%, 96.7%
+     - 90%, 90%
+
+These survivors are left, with the reason why no test of this specification
+can tell them from the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants (draw and number)
+     - Change
+     - Reason
+   * - default 91, seed 1 102, seed 2 4, 15 and 99, seed 3 17, 22 and 106
+     - load condition of a held control word stuck at 1 or inverted, or a
+       held bit's feedback stuck or inverted
+     - as for 91 of release 1.0. The dsp side takes the held words within 3
+       dsp_clk cycles (2.7 ns) of the request and not again before the next
+       request reloads them. A held bit that changes does so at the next pclk
+       edge, 10 ns later, and a register written during a reload is marked
+       for another reload. The held tap data is the write data of the
+       transfer's own setup edge, which APB keeps stable.
+   * - default 101, seed 3 10
+     - the handshake is taken for idle without the returned acknowledge
+     - only a reload that follows a reload can start within the two pclk
+       edges in which the old acknowledge is still high. The dsp side is idle
+       again 3.6 ns after the request falls and takes the new words 2.7 ns
+       after it rises, so it holds them before the early end.
+   * - seed 4 100
+     - the handshake is taken as done at the request
+     - transfers end one pclk cycle early, but the dsp side completes each
+       command before another can reach it (a tap write in 6 ns, a swap in
+       31 ns against 40 ns). The early ``apb_pready`` of a swap cannot be seen
+       at the ports, because the specification gives the swap's effect only at
+       the next block.
+   * - seed 2 103
+     - a bus request starts without DSP_READY
+     - the bus waits only when DSP_READY was 1, and the edge on which the
+       dsp side is seen down ends the wait before a request can go out.
+   * - seed 1 22
+     - dsp_clk inverted at the clock controller
+     - every dsp_clk register moves by half a cycle, which a simulation
+       without delays cannot show when the testbench drives and samples on
+       rising edges. A bench that drives ``s_axis_tdata`` valid only near the
+       rising edge could catch it. Timing sign-off of a netlist would.
+   * - seed 2 16
+     - the pclk synchronizer of the slip requests on the falling edge
+     - the bit is set up to one pclk cycle earlier, still after the slip and
+       within 10 pclk cycles, and the handshake still loses no event.
+   * - seed 2 20 and 107
+     - the FIFO clear does not wait for the read side's report
+     - the clear and the pointer cross on the same dac_clk through two-flop
+       synchronizers, so the read side sees them in order in a simulation,
+       which does not model synchronizers that resolve differently.
+   * - seed 4 0
+     - a dac reset keeps a pending underflow event
+     - the interface specification lets such a reset drop the event or keep
+       it, and a kept event stands for a real slip.
+   * - seed 4 106
+     - ``wr_clear`` released as soon as its cause ends
+     - not explained. A dac reset shorter than one cycle was expected to
+       leave the write pointer uncleared, but runs with 400 and 800 ps pulses
+       passed on the mutant and on the design, so no test was kept. This
+       survivor is open.
+
 These benches leave the following untested:
 
 - MU_SHIFT, PEAK_LIMIT, LAMBDA_MAX and the FIR coefficients are never written
@@ -813,6 +926,9 @@ These benches leave the following untested:
   the DAC port, which trails the overwrite by about 3 ns.
 - The same-cycle clearing test assumes that an APB read and write act at the
   same phase of a transfer, which holds in this RTL.
+- The testbench takes every fall of apb_presetn as a restart of the
+  datapath. That holds only when no unmuting CTRL write reaches the dsp side
+  before the reload, which the runs avoid by muting first.
 - The equivalence of the RTL and the synthesized netlist rests on 20,000
   random cycles for 51 of 42,374 compare points in the FFT rotators, where the
   proof did not finish (run 06).
