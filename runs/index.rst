@@ -162,3 +162,26 @@ clock tree, clocks are ideal and hold is not judged.
      - 80,837
      - 26,649
      - release 1.1 ECO
+   * - 09
+     - 7d96e2a
+     - make signoff from a clean checkout, PASS; make signoff-1.0, PASS but
+       for the views' source line
+     - +34.6
+     - 0.0
+     - +5.0
+     - 0
+     - 0 router violations, DRC deck clean
+     - 80,837
+     - 26,649
+     - release 1.1 from a clean checkout
+   * - 10
+     - 156f4d6
+     - mutants in the changed modules, five draws, all pass with the new runs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release 1.1 mutants
