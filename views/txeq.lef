@@ -1,4 +1,4 @@
-# make views with flow/views_abstract.tcl, source commit 5fb8fc3
+# make views with flow/views_abstract.tcl, source commit 412aa4e
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
