@@ -738,7 +738,7 @@ bit for bit. Each run is one ``+test`` name.
    * - ``fifo_status`` (release 1.1)
      - apb_presetn alone, a clearing write at every pclk cycle around the
        set, events during the handshake, writes of 0 and of other bits
-   * - ``fifo_single`` (release 1.1)
+   * - ``fifo_single`` (release 1.1, run at the end of ``fifo_slip``)
      - a burst at 0.1% slow that ends with the word that overwrites the first
        lost one, so exactly one word is lost: FIFO_OVERFLOW within 10 pclk
        cycles at two pclk phases, and clear for good once cleared. Then one
@@ -905,10 +905,14 @@ can tell them from the design:
        it, and a kept event stands for a real slip.
    * - seed 4 106
      - ``wr_clear`` released as soon as its cause ends
-     - not explained. A dac reset shorter than one cycle was expected to
-       leave the write pointer uncleared, but runs with 400 and 800 ps pulses
-       passed on the mutant and on the design, so no test was kept. This
-       survivor is open.
+     - equivalent for every reset and mute that the specification allows.
+       The write side waits for ``wptr_zeroed`` only if its cause ends before
+       the read side's report has come back, at most about 9 cycles (8 ns at
+       equal rates) after the cause begins. Every reset lasts at least
+       100 ns (see Resets), and a mute lasts at least the two APB transfers
+       that set and clear it, so the pointer is always zeroed first. A probe with dac_rst_n pulses of
+       100 ps, outside that minimum, failed on the design and on the mutant
+       alike (see Release 1.1), so it was not kept as a test.
 
 These benches leave the following untested:
 
@@ -1004,9 +1008,16 @@ The following is known and left open in 1.1, besides what release 1.0 lists:
 - The slip status is tested on the RTL and, through the sign-off's
   gate-level runs, on the synthesized and routed netlists without delays.
   The crossing of the lap compare (scheme other) is taken on its reason.
-- The sign-off's mutants were drawn with the default seed, and none fell in
-  the new logic. Planted bugs in copies of the RTL stand in for them (the
-  testbench caught all ten).
-- ``make signoff-1.0`` was written for this release and has not been run end
-  to end. Its views were checked equal to the committed release 1.0 views
-  with the 1.0 layout rebuilt in this session.
+- Mutants drawn in the changed modules under five seeds pass the bars, and
+  18 survivors are left with their reasons in the verification section.
+- A probe gave dac_rst_n pulses of 100 ps, a thousandth of the minimum
+  length, 150 ps before a dsp_clk edge, in the ``fifo_equal`` run. The read
+  side then leaves its clear for one dac_clk cycle, between the end of its
+  own reset and the arrival of the write side's clear, and sends a stale word
+  with ``dac_valid`` high (seen with dac_clk in phase with dsp_clk). A reset
+  pulse that spans a dac_clk rising edge leaves no such gap. The
+  specification's minimum of 100 ns stands, and the probe was not kept as a
+  test.
+- ``make signoff-1.0`` ran end to end in run 09 and failed only the rebuilt
+  check, on the source commit that the target wrote into two view headers.
+  After the fix only the rebuilt check was run again, and it passed.

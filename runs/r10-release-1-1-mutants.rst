@@ -48,6 +48,9 @@ from the specification by an engineer who had not written the RTL
   (44.4 and 49.4 ns after the skip) and stay clear once cleared. One frame
   at 20% slow then loses words 12 to 23, and the bit, cleared 1, 2 and 3 pclk
   cycles after it is set, must be set again.
+- The sign-off allows at most 12 bench runs, so ``fifo_slip`` runs the
+  ``fifo_single`` cases after its own (commit 412aa4e), and ``fifo_single``
+  stays a test name for work on the bench alone.
 - ``apb_rules`` holds the rules of the register map and transfer timing (see
   the specification's verification section), and a monitor in every run
   checks ``apb_prdata`` and ``apb_pslverr`` in each cycle with
