@@ -70,7 +70,9 @@ After
 22 of the 40 survivors are caught, and every draw passes. The 18 left are
 listed with their reasons in the specification's verification section. One
 of them, seed 4 number 106 (``wr_clear`` released as soon as its cause ends),
-is not explained and stays open. The sign-off's own bench and gate-level
+was not explained at this run. It was explained afterwards as equivalent for
+resets and mutes of the specified length (see the specification's
+verification section, commit b912db5). The sign-off's own bench and gate-level
 runs passed with the new testbench (``--only bench,gatesim``), and the
 simulator of the tool flow passes both new runs on the patched RTL.
 
