@@ -995,10 +995,18 @@ registers and the swept cells listed. Fillers are not compared by that check,
 so the 357 fillers under the new cells are counted in the run record only.
 Its goal is at most 300 added cells.
 
-Run 08 signed off the ECO layout (see its record). It was run in the working
-tree on the inputs of commit 4e4639e, not from a clean checkout, and the
-release run of 1.1 has not been run. CI passed 14 of 14 steps on a clean
-checkout of commit 5fb8fc3.
+Release 1.1 is commit 0dd55be. Run 08 first signed off the ECO layout in
+the working tree, and run 09 repeated it with ``make signoff`` from a clean
+checkout of commit 7d96e2a. Run 10 drew mutants in the changed modules and
+led to the runs ``fifo_single`` and ``apb_rules``. Run 11 is ``make signoff``
+in a fresh clone of commit 0dd55be: SIGNOFF PASS for the ECO layout with an
+empty pending list and the frozen table passing, every project check passed,
+and the figures of run 08 repeated exactly. Run 12 is the release run
+(``signoff run signoff/txeq_eco.toml --release``) on that build, which also
+passed. In the same clone ``make signoff-1.0`` ran end to end and passed, so
+release 1.0 is still rebuilt and signed off from its own sources. CI passed
+14 of 14 steps on a clean checkout of commit 412aa4e, whose sources differ
+from those of 0dd55be only in the header lines of the committed views.
 
 The following is known and left open in 1.1, besides what release 1.0 lists:
 
@@ -1018,6 +1026,3 @@ The following is known and left open in 1.1, besides what release 1.0 lists:
   pulse that spans a dac_clk rising edge leaves no such gap. The
   specification's minimum of 100 ns stands, and the probe was not kept as a
   test.
-- ``make signoff-1.0`` ran end to end in run 09 and failed only the rebuilt
-  check, on the source commit that the target wrote into two view headers.
-  After the fix only the rebuilt check was run again, and it passed.

@@ -185,3 +185,26 @@ clock tree, clocks are ideal and hold is not judged.
      -
      -
      - release 1.1 mutants
+   * - 11
+     - 0dd55be
+     - make signoff from a fresh clone, PASS with every project check;
+       make signoff-1.0 in the same clone, PASS
+     - +34.6
+     - 0.0
+     - +5.0
+     - 0
+     - 0 router violations, DRC deck clean
+     - 80,837
+     - 26,649
+     - release 1.1 signed off from a clean checkout
+   * - 12
+     - 0dd55be
+     - release run of release 1.1 on the build of run 11, PASS
+     - +34.6
+     - 0.0
+     - +5.0
+     - 0
+     - 0 router violations, DRC deck clean
+     - 80,837
+     - 26,649
+     - the release run of release 1.1

@@ -27,37 +27,42 @@ cell. It also makes the hand-off SDC views self-contained, lets the
 controller benches tell the two clock domains' enables apart, and ran the
 design rule deck over 192 of the die's 308 windows.
 
-Run 08 signed off the ECO layout built in the working tree from the inputs
-of commit 4e4639e, with `signoff run signoff/txeq_eco.toml --record` and
-every project check (`make eco-check`). It gave SIGNOFF PASS with an empty
-`signoff/pending`, and every project check passed. The run record
-`runs/r08-release-1-1-eco.rst` gives the figures, and those below come from
-run 08. It was not `make signoff` from a clean checkout, and the release run of
-1.1 (`--release`) has not been run, so release 1.1 is not yet stated as
-released.
+Release 1.1 is signed off. Run 11 was `make signoff` in a fresh clone of
+commit 0dd55be (build/ linked to an empty folder, an empty home): it rebuilt
+release 1.0, applied the ECO, rebuilt the views and gave SIGNOFF PASS for the
+ECO layout with an empty `signoff/pending`, the `[frozen]` table passing
+against the 1.0 routed layout, and every project check passed. Run 12, the
+release run (`signoff run signoff/txeq_eco.toml --release`) on the same
+build, gave SIGNOFF PASS with the record check and every planted fault. The
+figures below come from run 11 (commit 0dd55be) and repeat run 08 exactly;
+the commits after it change documents and run records only. The records are
+in `runs/`, and the specification's Release 1.1 section lists what is known
+and left open.
 
 Release 1.0 is commit 9345522 and stays buildable: `make signoff-1.0`
 rebuilds it and signs it off with `signoff/txeq.toml` against the views in
-`views/release-1.0`. Its figures are in the record of run 06.
+`views/release-1.0`. In run 11 it ran end to end in the same clean clone
+and gave SIGNOFF PASS with every project check passed, with the figures of
+run 06.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, every mode | 888.9 ps period | slack +34.6 ps (func, capture) | sign-off, run 08 | met |
-| Hold at FF, every mode | 0 ps | slack +5.0 ps | sign-off, run 08 | met |
-| Crossings and asynchronous inputs | 5.889 ns (scan_en), 888.9 ps (the rest) | every listed crossing judged, 20 of 20 items | sign-off, run 08 | met |
-| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | 220 cells added (goal 300), 8 swept, 0 resized, 0 moved | sign-off, run 08 | met |
+| Setup at SS, every mode | 888.9 ps period | slack +34.6 ps (func, capture) | sign-off, run 11 | met |
+| Hold at FF, every mode | 0 ps | slack +5.0 ps | sign-off, run 11 | met |
+| Crossings and asynchronous inputs | 5.889 ns (scan_en), 888.9 ps (the rest) | every listed crossing judged, 20 of 20 items | sign-off, run 11 | met |
+| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | 220 cells added (goal 300), 8 swept, 0 resized, 0 moved | sign-off, run 11 | met |
 | Latency, sample in to DAC port | 360 cycles | 177 cycles | bench, workload run | met |
 | Throughput | 1 sample a cycle | 1.0 | bench, workload run | met |
-| Insertion and skew per fast domain, SS, every mode | 350 ps, 80 ps | dsp_clk 274.8 and 42.0 ps, dac_clk 233.6 and 5.9 ps (func, capture); scan_clk 305.4 and 57.6 ps (shift) | mode checks in `make eco`, run 08 | met |
-| Capture pulses per controller | exactly two full-rate pulses per capture, none in shift | two and none, on the RTL and on the synthesized and routed netlists | controller benches, run 08 | met |
-| Muted standard-cell power | 15% of the workload's | 2.2% (1.446 mW against 65.897 mW at TT) | `make idle-ratio`, run 08 | met |
-| SLVT share of cells | 35% | 5.1% | `make check-layout`, run 08 | met |
-| Die aspect | 1.6:1 | 212.112 x 132.570 um, 1.600:1 (core 1.620:1) | `make check-layout`, run 08 | met |
-| Utilization | 54% | 54.35% | `make check-layout`, run 08 | met |
-| M5 density (technology LEF) | 15% to 90% a 20 um window | 15.5% to 37.4% after fill | `make check-density`, run 08 | met |
-| Static IR drop | 2.5% | 0.98% (6.9 mV) | sign-off, run 08 | met |
-| Power at the workload | none stated | 97.2 mW at TT | sign-off, run 08 | estimate |
-| Scan chains | 16, dsp_clk chains within 5% | 14 of 960 to 976 on dsp_clk (1.6% apart), 37 on dac_clk, 285 on pclk, all shift on the routed netlist | `make scan-sim`, run 08 | met |
+| Insertion and skew per fast domain, SS, every mode | 350 ps, 80 ps | dsp_clk 274.8 and 42.0 ps, dac_clk 233.6 and 5.9 ps (func, capture); scan_clk 305.4 and 57.6 ps (shift) | mode checks in `make eco`, run 11 | met |
+| Capture pulses per controller | exactly two full-rate pulses per capture, none in shift | two and none, on the RTL and on the synthesized and routed netlists | controller benches, run 11 | met |
+| Muted standard-cell power | 15% of the workload's | 2.2% (1.446 mW against 65.897 mW at TT) | `make idle-ratio`, run 11 | met |
+| SLVT share of cells | 35% | 5.1% | `make check-layout`, run 11 | met |
+| Die aspect | 1.6:1 | 212.112 x 132.570 um, 1.600:1 (core 1.620:1) | `make check-layout`, run 11 | met |
+| Utilization | 54% | 54.35% | `make check-layout`, run 11 | met |
+| M5 density (technology LEF) | 15% to 90% a 20 um window | 15.5% to 37.4% after fill | `make check-density`, run 11 | met |
+| Static IR drop | 2.5% | 0.985% (6.9 mV, VSS) | sign-off, run 11 | met |
+| Power at the workload | none stated | 97.2 mW at TT | sign-off, run 11 | estimate |
+| Scan chains | 16, dsp_clk chains within 5% | 14 of 960 to 976 on dsp_clk (1.6% apart), 37 on dac_clk, 285 on pclk, all shift on the routed netlist | `make scan-sim`, run 11 | met |
 | Design rules | no violation | 0 violations in 5 draws of 62 windows, 192 distinct windows of 308 | sign-off drc, seeds 1 to 5 | met on the windows checked |
 
 The following stay unmeasured, because the kit and the macro views leave them
