@@ -3,17 +3,18 @@
 
 set -euo pipefail
 
-if [ $# -ne 6 ]; then
-  echo "usage: equiv_place.sh ROOT NETLIST JOB_DIR STAGES FFT_POINTS THREADS" >&2
+if [ $# -ne 6 ] && [ $# -ne 7 ]; then
+  echo "usage: equiv_place.sh ROOT NETLIST JOB_DIR STAGES FFT_POINTS THREADS [DESIGN_FILE]" >&2
   exit 5
 fi
 root=$(realpath "$1")
 netlist=$2
 points=$5
 threads=$6
+design=${7:-design.json}
 
 # Check the inputs
-for path in "$netlist" "$root/design.json" "$4"; do
+for path in "$netlist" "$root/$design" "$4"; do
   if [ ! -e "$path" ]; then
     echo "equiv: $path is missing" >&2
     exit 5
@@ -53,7 +54,7 @@ done
 # The RTL ties scan_out to 0 and the layout drives it from the chain ends, so
 # the port leaves both sides of the check.
 mapfile -t sources < <(cd "$root" && python3 -c \
-  'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 echo "equiv: reference of ${#sources[@]} source files at FFT_POINTS=$points"
 (cd "$root" && gatesyn ref --top txeq -G "FFT_POINTS=$points" \
   "${lib_args[@]}" \

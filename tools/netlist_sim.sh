@@ -2,7 +2,7 @@
 # Netlist and RTL runs in poppy
 # Arguments: WORKDIR TOP TESTBENCH SOURCE [+plusargs]
 # SOURCE is a netlist, or the word rtl for the sources of design.json, in
-# RTL_ROOT if it is set.
+# RTL_ROOT if it is set. RTL_DESIGN names another design file in that folder.
 set -euo pipefail
 root=$(realpath "$(dirname "$0")/..")
 mkdir -p "$1"
@@ -19,9 +19,10 @@ options=(--top "$top" --timescale 1ps/1ps --seed 1 --threads "$threads" --build-
 
 # List the RTL and its cell models
 if [ "$source" = rtl ]; then
-  echo "netlist_sim: RTL of design.json"
-  python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
-    "${RTL_ROOT:-$root}" > "$files"
+  design=${RTL_DESIGN:-design.json}
+  echo "netlist_sim: RTL of $design"
+  python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/" + sys.argv[2]))["files"]))' \
+    "${RTL_ROOT:-$root}" "$design" > "$files"
   ls "$root"/model/cells/*.sv >> "$files"
 else
   # Map every cell onto its RVT name, because the kit ships RVT models only

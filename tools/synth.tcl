@@ -1,7 +1,7 @@
 # txeq synthesis
 
 # Read the arguments as option and value pairs
-set options [dict create -root . -out build/syn/n128 -points 128 -threads 4 -stages 1]
+set options [dict create -root . -design design.json -out build/syn/n128 -points 128 -threads 4 -stages 1]
 foreach {key value} $argv {
     if {![dict exists $options $key]} { error "unknown option $key, expected one of [dict keys $options]" }
     dict set options $key $value
@@ -54,10 +54,11 @@ set_keep_hierarchy -in_place [lmap unit $units { string cat txeq_ $unit }]
 set_keep_hierarchy -in_place {txeq_reset_sync txeq_sync}
 
 # Read the sources in the order of the design file
-set handle [open $root/design.json]
+set design_file [file join $root [dict get $options -design]]
+set handle [open $design_file]
 set design [read $handle]
 close $handle
-if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list]} { error "no file list in $root/design.json" }
+if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list]} { error "no file list in $design_file" }
 set sources [lmap {quoted name} [regexp -all -inline {"([^"]+)"} $file_list] { file join $root $name }]
 puts "synth: [llength $sources] source files"
 read_rtl -top txeq -parameter FFT_POINTS=$points {*}$sources

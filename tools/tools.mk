@@ -19,6 +19,16 @@ ECO_SYN_NETLIST = $(ECO_SYN_DIR)/txeq.v
 ECO_SYN_CMD = gatesyn $(TOOLS_DIR)/synth.tcl -root $(ECO_SRC) -out $(ECO_SYN_DIR) \
               -points $(FFT_POINTS) -threads $(SYN_THREADS)
 
+# Synthesis of release 2.0, whose design file names the patched copy and the rewritten units
+R2_DESIGN ?= r2/design.json
+R2_SYN_DIR ?= $(PROJECT_ROOT)/build/r2/syn
+R2_SYN_NETLIST = $(R2_SYN_DIR)/txeq.v
+R2_SYN_CMD = gatesyn $(TOOLS_DIR)/synth.tcl -root $(PROJECT_ROOT) -design $(R2_DESIGN) -out $(R2_SYN_DIR) \
+             -points $(FFT_POINTS) -threads $(SYN_THREADS)
+
+# Trial synthesis of one unit, for the area levers
+UNIT_SYN_CMD = gatesyn $(TOOLS_DIR)/unit_synth.tcl -points $(FFT_POINTS) -threads $(SYN_THREADS)
+
 # Router, also for the layout flow
 PNR_THREADS ?= 4
 OPENROAD_EXE ?= /usr/local/bin/laypnr
@@ -46,10 +56,11 @@ EQUIV_THREADS ?= 4
 EQUIV_DIR ?= $(PROJECT_ROOT)/build/eq/n$(FFT_POINTS)
 PLACED_LAYOUT = $(PROJECT_ROOT)/build/flow/results/asap7/txeq/base/3_place.def
 PLACED_NETLIST ?= $(PLACED_LAYOUT:.def=.v)
+EQUIV_DESIGN ?= design.json
 EQUIV_PLACE_CMD = bash $(TOOLS_DIR)/equiv_place.sh $(PROJECT_ROOT) $(PLACED_NETLIST) $(EQUIV_DIR) \
-                  $(SYN_DIR)/stages $(FFT_POINTS) $(EQUIV_THREADS)
+                  $(SYN_DIR)/stages $(FFT_POINTS) $(EQUIV_THREADS) $(EQUIV_DESIGN)
 
-.PHONY: synth eco-synth sdc-check sim equiv equiv-synth
+.PHONY: synth eco-synth r2-synth sdc-check sim equiv equiv-synth
 
 synth:
 	@mkdir -p $(SYN_DIR)
@@ -60,6 +71,11 @@ eco-synth:
 	@mkdir -p $(ECO_SYN_DIR)
 	( $(ECO_SYN_CMD); echo $$? > $(ECO_SYN_DIR)/synth.rc ) 2>&1 | tee $(ECO_SYN_DIR)/synth.log
 	@exit $$(cat $(ECO_SYN_DIR)/synth.rc)
+
+r2-synth:
+	@mkdir -p $(R2_SYN_DIR)
+	( $(R2_SYN_CMD); echo $$? > $(R2_SYN_DIR)/synth.rc ) 2>&1 | tee $(R2_SYN_DIR)/synth.log
+	@exit $$(cat $(R2_SYN_DIR)/synth.rc)
 
 sdc-check:
 	@mkdir -p $(SYN_DIR)/sdc
