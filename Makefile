@@ -13,14 +13,33 @@ SHELL := /bin/bash
 
 LAYOUT_THREADS ?= 8
 LAYOUT_DIR := $(PROJECT_ROOT)/build/flow
-RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/base
-REPORTS := $(LAYOUT_DIR)/reports/asap7/txeq/base
-STAMPS := $(LAYOUT_DIR)/stamps
+
+# Layout variant: base is release 1.0, r2 is release 2.0, each with its own
+# netlist, settings, outline and stamps
+VARIANT ?= base
+ifeq ($(VARIANT),base)
 LAYOUT_CONFIG := $(PROJECT_ROOT)/flow/config.mk
+LAYOUT_NETLIST = $(SYN_NETLIST)
+LAYOUT_OUTLINE := $(LAYOUT_DIR)/outline.mk
+STAMPS := $(LAYOUT_DIR)/stamps
+PICTURE_SUFFIX :=
+else ifeq ($(VARIANT),r2)
+LAYOUT_CONFIG := $(PROJECT_ROOT)/flow/config_r2.mk
+LAYOUT_NETLIST = $(R2_SYN_NETLIST)
+LAYOUT_OUTLINE := $(LAYOUT_DIR)/outline_r2.mk
+STAMPS := $(LAYOUT_DIR)/stamps/r2
+PICTURE_SUFFIX := _r2
+else
+$(error VARIANT must be base or r2)
+endif
+RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/$(VARIANT)
+BASE_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/base
+BASE_STAMPS := $(LAYOUT_DIR)/stamps
+REPORTS := $(LAYOUT_DIR)/reports/asap7/txeq/$(VARIANT)
 FLOW_SDC := $(PROJECT_ROOT)/constraints/txeq_func.sdc
 PLACED_DEF := $(RESULTS)/3_place.def
-PICTURE := $(LAYOUT_DIR)/placed.png
-MACRO_NAMES := $(shell sed -n 's/^export MACRO_NAMES = //p' $(LAYOUT_CONFIG))
+PICTURE := $(LAYOUT_DIR)/placed$(PICTURE_SUFFIX).png
+MACRO_NAMES := $(shell sed -n 's/^export MACRO_NAMES = //p' $(PROJECT_ROOT)/flow/config.mk)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
@@ -29,7 +48,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
   WORK_HOME=$(LAYOUT_DIR) NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
-  SYNTH_NETLIST_FILES=$(SYN_NETLIST) SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 # Write the digest of a stage's inputs, touching the stamp only when the
 # content changes, so that a stage is redone on new content and not on new dates
@@ -39,7 +58,7 @@ define digest
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) has new inputs"; fi
 endef
 
-.PHONY: FORCE floorplan place picture readme-picture signoff signoff-1.0 early check-floorplan check-size ci clean-layout
+.PHONY: FORCE floorplan place picture readme-picture signoff signoff-1.1 signoff-1.0 early check-floorplan check-size ci clean-layout
 
 FORCE:
 
@@ -53,14 +72,15 @@ $(SYN_NETLIST): $(STAMPS)/synth.sum
 	$(MAKE) --no-print-directory synth
 
 # Floorplan: outline, pins, macros, scan swap, taps and grid
-FLOORPLAN_INPUTS = $(SYN_NETLIST) $(FLOW_SDC) $(LAYOUT_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,floorplan.py \
-  pins.tcl macros.tcl scan_swap.tcl pdn.tcl)
+FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(FLOW_SDC) $(LAYOUT_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,floorplan.py \
+  pins.tcl $(notdir $(MACRO_SCRIPT)) scan_swap.tcl pdn.tcl) $(if $(filter r2,$(VARIANT)),$(PROJECT_ROOT)/flow/config.mk)
+MACRO_SCRIPT = $(shell sed -n 's/^export MACRO_PLACEMENT_TCL = $$(FLOW_DIR)\///p' $(LAYOUT_CONFIG))
 
-$(STAMPS)/floorplan.sum: FORCE $(SYN_NETLIST)
+$(STAMPS)/floorplan.sum: FORCE $(LAYOUT_NETLIST)
 	$(call digest,$(FLOORPLAN_INPUTS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
-	python3 flow/floorplan.py --netlist $(SYN_NETLIST) --config $(LAYOUT_CONFIG) --out $(LAYOUT_DIR)/outline.mk
+	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) --config $(LAYOUT_CONFIG) --out $(LAYOUT_OUTLINE)
 	$(LAYOUT) do-yosys do-1_synth do-floorplan
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -109,8 +129,10 @@ readme-picture: gds
 	/usr/bin/convert $(LAYOUT_DIR)/routed.png -resize 900x -colors 64 $(README_PICTURE)
 
 # Early sign-off of the constraints and taps on the placed layout
+EARLY_CONFIG := $(if $(filter r2,$(VARIANT)),signoff/txeq_r2.toml,signoff/txeq.toml)
+
 early: $(PLACED_DEF)
-	signoff run signoff/txeq.toml --early $(PLACED_DEF) --out $(LAYOUT_DIR)/early
+	signoff run $(EARLY_CONFIG) --early $(PLACED_DEF) --out $(LAYOUT_DIR)/early$(PICTURE_SUFFIX)
 
 # A layout given as FLOORPLAN_CHECK_DEF is read as it stands, with no rule
 # that could rebuild the released stages under another netlist
@@ -121,17 +143,60 @@ check-floorplan: $(if $(FLOORPLAN_CHECK_DEF),,$(PLACED_DEF))
 check-size:
 	bash scripts/check_sizes.sh
 
-# Rebuild release 1.0 to GDS, apply the release 1.1 ECO to its routed layout,
-# build the hand-off views from the ECO layout, and run the whole sign-off
-# and the project's own checks on it. The sign-off compares the committed
-# views and the frozen table with these. The placed DEF is written first,
-# because the floorplan check's planted fault in the sign-off reads it.
-signoff: gds eco views $(PLACED_DEF)
+# Rebuild release 2.0 to GDS, build its hand-off views, and run the whole
+# sign-off and the project's own checks on it. The placed DEF is written
+# first, because the floorplan check's planted fault in the sign-off reads it.
+R2_MAKE = $(MAKE) --no-print-directory VARIANT=r2
+
+signoff:
+	$(R2_MAKE) gds
+	$(R2_MAKE) views VIEW_VARIANT=r2
+	$(R2_MAKE) $(LAYOUT_DIR)/results/asap7/txeq/r2/3_place.def
 	@failed=""; \
-	signoff run signoff/txeq_eco.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory eco-check || failed="$$failed eco-check"; \
+	signoff run signoff/txeq_r2.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory r2-check || failed="$$failed r2-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# The project's own checks on the release 2.0 layout
+R2_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/r2
+R2_CHECKS = VARIANT=r2 FINAL_RESULTS=$(R2_RESULTS) SIM_CHECK_DEF=$(R2_RESULTS)/6_final.def \
+  FLOORPLAN_CHECK_DEF=$(R2_RESULTS)/6_final.def FLOW_OUTLINE=$(LAYOUT_DIR)/outline_r2.mk \
+  SCAN_CHAIN_REPORT=$(LAYOUT_DIR)/reports/scan_chains_r2.txt CLKCTL_NET_FINAL=$(R2_RESULTS)/6_final.v \
+  SYN_DIR=$(R2_SYN_DIR) POWER_WORKLOAD_BENCH=build/eco/src/tb/txeq_tb.sv RTL_ROOT=$(PROJECT_ROOT) \
+  RTL_DESIGN=$(R2_DESIGN)
+
+.PHONY: r2-check r2-modes
+
+# Insertion and skew in every mode, measured again on the routed layout
+r2-modes:
+	rm -f $(LAYOUT_DIR)/stamps/r2/modes.pass
+	$(R2_MAKE) $(LAYOUT_DIR)/stamps/r2/modes.pass
+
+r2-check:
+	@failed=""; \
+	$(MAKE) --no-print-directory r2-modes || failed="$$failed insertion-and-skew"; \
+	for target in check-floorplan check-layout check-density idle-ratio clkctl-net-sim scan-sim reset-x-sim; do \
+	  $(MAKE) --no-print-directory $$target $(R2_CHECKS) || failed="$$failed $$target"; \
+	done; \
+	bash tools/clkctl_sim.sh || failed="$$failed controller-simulation"; \
+	if [ -n "$$failed" ]; then echo "r2-check: failed:$$failed"; exit 1; fi; \
+	echo "r2-check: every project check passed on the release 2.0 layout"
+
+# Release 1.1: rebuild release 1.0 to GDS, apply the ECO to its routed
+# layout, build the views from the ECO layout into build/views-1.1, and run
+# the whole sign-off and the project's own checks on it
+# The committed 1.1 views name 412aa4e, the last commit that changed their
+# layout's inputs
+RELEASE_1_1_VIEWS = VIEW_VARIANT=eco VIEWS_DIR=$(PROJECT_ROOT)/build/views-1.1 VIEW_SOURCE=412aa4e
+
+signoff-1.1: gds eco $(PLACED_DEF)
+	$(MAKE) --no-print-directory views $(RELEASE_1_1_VIEWS)
+	@failed=""; \
+	signoff run signoff/txeq_eco.toml -j $(LAYOUT_THREADS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory eco-check || failed="$$failed eco-check"; \
+	if [ -n "$$failed" ]; then echo "signoff-1.1: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1.1: every step passed"
 
 # Release 1.0 alone: its layout, its views in build/views-1.0, its sign-off
 # and the project's own checks on it
@@ -164,3 +229,4 @@ clean-layout:
 -include flow/back_end.mk
 -include flow/eco.mk
 -include flow/views.mk
+-include flow/r2.mk

@@ -91,7 +91,7 @@ $(STAMPS)/modes.pass: $(RESULTS)/6_final.gds $(PROJECT_ROOT)/flow/route_modes.tc
 	@touch $@
 
 # Draw the routed layout
-ROUTED_PICTURE := $(LAYOUT_DIR)/routed.png
+ROUTED_PICTURE := $(LAYOUT_DIR)/routed$(PICTURE_SUFFIX).png
 
 $(ROUTED_PICTURE): $(RESULTS)/6_final.gds $(PROJECT_ROOT)/flow/picture.tcl
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$@ MACRO_NAMES="$(MACRO_NAMES)" QT_QPA_PLATFORM=offscreen \

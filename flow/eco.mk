@@ -19,10 +19,10 @@ ECO_COPIED := $(shell git -C $(PROJECT_ROOT) ls-files rtl tb tests model constra
 .PHONY: eco eco-source eco-check
 
 # Copy the sources and apply the patch
-$(STAMPS)/eco_source.sum: FORCE
+$(BASE_STAMPS)/eco_source.sum: FORCE
 	$(call digest,$(ECO_PATCH) $(addprefix $(PROJECT_ROOT)/,$(ECO_COPIED)))
 
-$(ECO_DESIGN): $(STAMPS)/eco_source.sum
+$(ECO_DESIGN): $(BASE_STAMPS)/eco_source.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cd $(PROJECT_ROOT) && cp --parents $(ECO_COPIED) $(ECO_SRC)/
@@ -37,30 +37,30 @@ $(ECO_SYN_NETLIST): $(ECO_DESIGN)
 	$(MAKE) --no-print-directory eco-synth
 
 # Write the edits: the changed registers' cones, from the new netlist
-$(ECO_EDITS): $(ECO_SYN_NETLIST) $(SYN_NETLIST) $(RESULTS)/6_final.v $(PROJECT_ROOT)/scripts/eco_cones.py
-	python3 $(PROJECT_ROOT)/scripts/eco_cones.py --old $(RESULTS)/6_final.v --new $(ECO_SYN_NETLIST) \
+$(ECO_EDITS): $(ECO_SYN_NETLIST) $(SYN_NETLIST) $(BASE_RESULTS)/6_final.v $(PROJECT_ROOT)/scripts/eco_cones.py
+	python3 $(PROJECT_ROOT)/scripts/eco_cones.py --old $(BASE_RESULTS)/6_final.v --new $(ECO_SYN_NETLIST) \
 	  --released $(SYN_NETLIST) --skip '$(ECO_SCAN_SKIP)' --out $@ \
 	  --liberty $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*) \
 	  $(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 
 # Bring the cones into the routed layout, stitch, place and route them
-ECO_ROUTE_INPUTS = $(ECO_EDITS) $(RESULTS)/5_route.odb $(addprefix $(PROJECT_ROOT)/flow/,eco_functional.tcl eco_place.tcl)
+ECO_ROUTE_INPUTS = $(ECO_EDITS) $(BASE_RESULTS)/5_route.odb $(addprefix $(PROJECT_ROOT)/flow/,eco_functional.tcl eco_place.tcl)
 
-$(STAMPS)/eco_route.sum: FORCE $(ECO_EDITS) $(RESULTS)/5_route.odb
+$(BASE_STAMPS)/eco_route.sum: FORCE $(ECO_EDITS) $(BASE_RESULTS)/5_route.odb
 	$(call digest,$(ECO_ROUTE_INPUTS))
 
-$(ECO_RESULTS)/5_5_eco_functional.odb: $(STAMPS)/eco_route.sum
+$(ECO_RESULTS)/5_5_eco_functional.odb: $(BASE_STAMPS)/eco_route.sum
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_5_eco_functional \
-	  ECO_BASE_DB=$(RESULTS)/5_route.odb ECO_EDITS=$(ECO_EDITS) ECO_SCAN_REPORT=$(ECO_SCAN_REPORT)
+	  ECO_BASE_DB=$(BASE_RESULTS)/5_route.odb ECO_EDITS=$(ECO_EDITS) ECO_SCAN_REPORT=$(ECO_SCAN_REPORT)
 
 # Check hold in every mode on the extracted wires, and pad what misses
 ECO_REPAIR_INPUTS = $(ECO_RESULTS)/5_5_eco_functional.odb $(addprefix $(PROJECT_ROOT)/flow/,eco_repair.tcl \
   eco_place.tcl route_figures.tcl) $(foreach mode,$(ECO_MODES),$(PROJECT_ROOT)/constraints/txeq_$(mode).sdc)
 
-$(STAMPS)/eco_repair.sum: FORCE $(ECO_RESULTS)/5_5_eco_functional.odb
+$(BASE_STAMPS)/eco_repair.sum: FORCE $(ECO_RESULTS)/5_5_eco_functional.odb
 	$(call digest,$(ECO_REPAIR_INPUTS))
 
-$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_repair.sum
+$(ECO_RESULTS)/5_route.odb: $(BASE_STAMPS)/eco_repair.sum
 	input=5_5_eco_functional.odb; \
 	for mode in $(ECO_MODES); do \
 	  $(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair_$$mode \
@@ -69,13 +69,13 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_repair.sum
 	  input=5_6_eco_repair_$$mode.odb; \
 	done; \
 	cp $(ECO_RESULTS)/$$input $@
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
 # Fill, report on the extracted wires and merge the GDS, as for the release
-$(STAMPS)/eco_finish.sum: FORCE $(ECO_RESULTS)/5_route.odb
+$(BASE_STAMPS)/eco_finish.sum: FORCE $(ECO_RESULTS)/5_route.odb
 	$(call digest,$(ECO_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/route_final.tcl $(PROJECT_ROOT)/flow/fill.json)
 
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_finish.sum $(FILL_LAYERS)
+$(ECO_RESULTS)/6_final.gds: $(BASE_STAMPS)/eco_finish.sum $(FILL_LAYERS)
 	$(ECO_LAYOUT) do-finish
 	$(ECO_LAYOUT) do-gds
 
@@ -84,7 +84,7 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_finish.sum $(FILL_LAYERS)
 ECO_FROZEN := $(ECO_DIR)/frozen.toml
 
 $(ECO_FROZEN): $(ECO_RESULTS)/5_route.odb $(PROJECT_ROOT)/scripts/eco_frozen.py
-	python3 $(PROJECT_ROOT)/scripts/eco_frozen.py --start $(patsubst $(PROJECT_ROOT)/%,%,$(RESULTS))/6_final.def \
+	python3 $(PROJECT_ROOT)/scripts/eco_frozen.py --start $(patsubst $(PROJECT_ROOT)/%,%,$(BASE_RESULTS))/6_final.def \
 	  --cells $$(ls $(ECO_REPORTS)/5_*_cells.tsv) --out $@
 
 .PHONY: update-eco
@@ -93,7 +93,7 @@ update-eco: $(ECO_FROZEN)
 	cp $(ECO_FROZEN) $(PROJECT_ROOT)/signoff/txeq_eco_frozen.toml
 
 # Check insertion and skew in every mode
-$(STAMPS)/eco_modes.pass: $(ECO_RESULTS)/6_final.gds $(PROJECT_ROOT)/flow/route_modes.tcl
+$(BASE_STAMPS)/eco_modes.pass: $(ECO_RESULTS)/6_final.gds $(PROJECT_ROOT)/flow/route_modes.tcl
 	@rm -f $@
 	for mode in $(MODES); do \
 	  $(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/route_modes.tcl RUN_LOG_NAME_STEM=6_modes_$$mode \
@@ -109,7 +109,7 @@ $(ECO_PICTURE): $(ECO_RESULTS)/6_final.gds $(PROJECT_ROOT)/flow/picture.tcl
 	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PICTURE=$@ MACRO_NAMES="$(MACRO_NAMES)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads $(LAYOUT_THREADS) $(PROJECT_ROOT)/flow/picture.tcl
 
-eco: $(ECO_RESULTS)/6_final.gds $(STAMPS)/eco_modes.pass $(ECO_PICTURE) $(ECO_FROZEN)
+eco: $(ECO_RESULTS)/6_final.gds $(BASE_STAMPS)/eco_modes.pass $(ECO_PICTURE) $(ECO_FROZEN)
 
 # The project's own checks on the ECO layout and its patched sources
 ECO_CHECKS = FINAL_RESULTS=$(ECO_RESULTS) SIM_CHECK_DEF=$(ECO_RESULTS)/6_final.def \

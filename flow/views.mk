@@ -4,10 +4,12 @@ VIEWS_DIR := $(PROJECT_ROOT)/build/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_THREADS ?= 4
 
-# Views come from the release 1.1 ECO layout unless VIEW_VARIANT names base
-VIEW_VARIANT ?= eco
+# Views come from the release 2.0 layout unless VIEW_VARIANT names eco
+# (release 1.1) or base (release 1.0)
+VIEW_VARIANT ?= r2
 VIEW_SOURCE_DIR := $(LAYOUT_DIR)/results/asap7/txeq/$(VIEW_VARIANT)
-VIEW_LAYOUT = $(LAYOUT) NUM_CORES=$(VIEW_THREADS) FLOW_VARIANT=$(VIEW_VARIANT)
+VIEW_CONFIG := $(PROJECT_ROOT)/flow/$(if $(filter r2,$(VIEW_VARIANT)),config_r2.mk,config.mk)
+VIEW_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(VIEW_CONFIG) NUM_CORES=$(VIEW_THREADS) FLOW_VARIANT=$(VIEW_VARIANT)
 
 # Views are made from the final results alone and never start the layout
 VIEW_RESULTS := $(addprefix $(VIEW_SOURCE_DIR)/6_final.,odb def gds spef v)
@@ -17,7 +19,7 @@ VIEW_NEED_LAYOUT = @for file in $(VIEW_RESULTS); do \
 
 # The source commit is the last one of the layout's inputs, so that
 # committing the views does not change it
-VIEW_SOURCE = $(shell git -C $(PROJECT_ROOT) log -1 --format=%h -- rtl constraints flow tools design.json eco \
+VIEW_SOURCE = $(shell git -C $(PROJECT_ROOT) log -1 --format=%h -- rtl r2 constraints flow tools design.json eco \
   scripts/eco_cones.py)
 
 # Timing models by mode and corner, with the corner's Liberty
