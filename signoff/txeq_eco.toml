@@ -158,18 +158,19 @@ scheme = "synchroniser"
 from = ["u_regs.u_regs_apb.u_slip_sync.stage2"]
 reason = "The acknowledges of the slip requests, back from pclk to dac_clk. Each is the synchronized request and is held until the request falls."
 
-# Committed hand-off views, equal to the ones that make views builds
+# Committed hand-off views of release 1.1, equal to the ones that make
+# signoff-1.1 builds into build/views-1.1
 [[rebuilt]]
-committed = "views/txeq.lef"
-built = "build/views/txeq.lef"
+committed = "views/release-1.1/txeq.lef"
+built = "build/views-1.1/txeq.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "views/release-1.1/*.lib"
+built = "build/views-1.1/*.lib"
 
 [[rebuilt]]
-committed = "views/model_check.txt"
-built = "build/views/model_check.txt"
+committed = "views/release-1.1/model_check.txt"
+built = "build/views-1.1/model_check.txt"
 
 [[rebuilt]]
 committed = "signoff/txeq_eco_frozen.toml"
