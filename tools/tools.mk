@@ -104,3 +104,13 @@ equiv-synth:
 	@test -f $(SYN_DIR)/$(notdir $(EQUIV_JOB)) || { echo "equiv-synth: run make synth first"; exit 1; }
 	cd $(realpath $(SYN_DIR)/..) && ( $(EQUIV_CMD); echo $$? > $(SYN_DIR)/equiv.rc ) 2>&1 | tee $(SYN_DIR)/equiv.log
 	@exit $$(cat $(SYN_DIR)/equiv.rc)
+
+# Extreme cases in the top-level testbench, on the design file given
+EXTREME_DESIGN ?= $(R2_DESIGN)
+EXTREME_DIR ?= $(PROJECT_ROOT)/build/extreme/$(notdir $(patsubst %/,%,$(dir $(EXTREME_DESIGN))))
+EXTREME_CMD = SIM_THREADS=$(SIM_THREADS) bash $(TOOLS_DIR)/extreme_sim.sh $(EXTREME_DESIGN) $(EXTREME_DIR)
+
+.PHONY: extreme-sim
+
+extreme-sim:
+	$(EXTREME_CMD)
