@@ -80,6 +80,12 @@ def random_point(rng, bits, small_share=0.3):
     return rng.randint(-(1 << (bits - 1)), (1 << (bits - 1)) - 1)
 
 
+def extreme_point(rng, bits, small_share=0.0):
+    """A value at or next to a limit of its width, or zero now and then."""
+    top = (1 << (bits - 1)) - 1
+    return rng.choice((top, -top - 1, top, -top - 1, top, -top - 1, top - 1, -top, 0, 1, -1))
+
+
 # Block builder
 
 def blk_vectors(rng, n, folder):
@@ -184,7 +190,7 @@ def blk_vectors(rng, n, folder):
 
 # Equalizer
 
-def eq_vectors(rng, n, folder):
+def eq_vectors(rng, n, folder, draw=random_point):
     half = n // 2
     frames = 64
     lead = 40
@@ -216,7 +222,7 @@ def eq_vectors(rng, n, folder):
     for frames_in, active, bypass_share, written, write_cycle in phases:
         blocks.append(("phase", written_sets[-1] if written_sets else None))
         if written is not None:
-            new_taps = [(random_point(rng, 14, 0.1), random_point(rng, 14, 0.1)) for _ in range(n)]
+            new_taps = [(draw(rng, 14, 0.1), draw(rng, 14, 0.1)) for _ in range(n)]
             order = list(range(n))
             rng.shuffle(order)
             for index, tap in enumerate(order):
@@ -239,7 +245,7 @@ def eq_vectors(rng, n, folder):
             continue
         frame, active, bypass = block
         start = lead + frame * half
-        spectrum = [(random_point(rng, 24), random_point(rng, 24)) for _ in range(n)]
+        spectrum = [(draw(rng, 24), draw(rng, 24)) for _ in range(n)]
         if not bypass and tap_state[active] is None:
             raise RuntimeError(f"set {active} used before it was written")
         result = model.equalize(spectrum, tap_state[active], bypass)
@@ -280,7 +286,7 @@ def eq_vectors(rng, n, folder):
 
 # Rate buffer
 
-def rbuf_vectors(rng, n, folder):
+def rbuf_vectors(rng, n, folder, draw=random_point):
     half = n // 2
     logh = half.bit_length() - 1
     frames = 40
@@ -297,8 +303,8 @@ def rbuf_vectors(rng, n, folder):
         if frame in (reset_frame, reset_frame + 1) or (frame > 2 and rng.random() < 0.25):
             continue
         start = lead + frame * half
-        beats = [(random_point(rng, 24, 0.0) >> rng.choice([0, 5, 7]),
-                  random_point(rng, 24, 0.0) >> rng.choice([0, 5, 7])) for _ in range(half)]
+        beats = [(draw(rng, 24, 0.0) >> rng.choice([0, 5, 7]),
+                  draw(rng, 24, 0.0) >> rng.choice([0, 5, 7])) for _ in range(half)]
         for beat in range(half):
             item = seq[start + beat]
             item[1] = 1
@@ -323,7 +329,10 @@ def rbuf_vectors(rng, n, folder):
 
 # Clip
 
-def clip_vectors(rng, n, folder):
+CLIP_THRESHOLDS = [0, 1, 100, 1000, 4000, 8191, 16384, 23170, 32767]
+
+
+def clip_vectors(rng, n, folder, draw=random_point, thresholds=CLIP_THRESHOLDS, listed_share=0.5, edge_share=0.0):
     half = n // 2
     frames = 48
     lead = 10
@@ -331,18 +340,23 @@ def clip_vectors(rng, n, folder):
     seq = [[0, 0, 0, 0, 0, rng.getrandbits(15)] for _ in range(total)]
     for cycle in range(3):
         seq[cycle][0] = 1
-    thresholds = [0, 1, 100, 1000, 4000, 8191, 16384, 23170, 32767]
     trace = Trace()
     clipped = 0
     passed = 0
+    gain_clamped = 0
     blocks = 0
     for frame in range(frames):
         if frame > 1 and rng.random() < 0.2:
             continue
         start = lead + frame * half
-        threshold = rng.choice(thresholds) if rng.random() < 0.5 else rng.getrandbits(15)
+        threshold = rng.choice(thresholds) if rng.random() < listed_share else rng.getrandbits(15)
         points = []
         for _ in range(half):
+            if edge_share and rng.random() < edge_share:
+                # Just above the threshold, where the gain reaches its clamp
+                near = (rng.choice((threshold, -threshold)), rng.randint(-3, 3))
+                points.append(near if rng.random() < 0.5 else near[::-1])
+                continue
             kind = rng.random()
             if kind < 0.05:
                 point = (-32768, -32768)
@@ -352,7 +366,7 @@ def clip_vectors(rng, n, folder):
                 point = (0, 0)
             else:
                 scale = rng.choice([0, 4, 8, 12])
-                point = (random_point(rng, 16, 0.0) >> scale, random_point(rng, 16, 0.0) >> scale)
+                point = (draw(rng, 16, 0.0) >> scale, draw(rng, 16, 0.0) >> scale)
             points.append(point)
         result = model.clip(points, threshold)
         words = model.dac_words(result)
@@ -363,10 +377,15 @@ def clip_vectors(rng, n, folder):
             item[3], item[4] = points[beat]
             if beat == 0:
                 item[5] = threshold
-            if result[beat] == points[beat] and points[beat][0] ** 2 + points[beat][1] ** 2 <= threshold ** 2:
+            power = points[beat][0] ** 2 + points[beat][1] ** 2
+            if result[beat] == points[beat] and power <= threshold ** 2:
                 passed += 1
             else:
                 clipped += 1
+                exponent = (power.bit_length() - 1) >> 1
+                mantissa = (power << (30 - 2 * exponent)) >> 24
+                gain = (threshold * model.rsqrt_table()[mantissa - model.RSQRT_FIRST]) >> exponent
+                gain_clamped += gain > 65535
             yc = pack([(1, 1), (int(beat == 0), 1), (result[beat][0], 16), (result[beat][1], 16)])
             out = pack([(1, 1), (model.pack_dac(*words[beat]), 24)])
             yc_when = start + beat + latency("clip_yc", n)
@@ -377,24 +396,59 @@ def clip_vectors(rng, n, folder):
     trace.stim = [pack([(item[0], 1), (item[1], 1), (item[2], 1), (item[3], 16),
                         (item[4], 16), (item[5], 15)]) for item in seq]
     trace.write(folder, 50, 59)
-    return f"{total} cycles, {blocks} blocks, {clipped} points clipped, {passed} passed"
+    summary = f"{total} cycles, {blocks} blocks, {clipped} points clipped, {passed} passed"
+    if edge_share:
+        summary += f", {gain_clamped} gains at the clamp"
+    return summary
 
 
 # Recheck
 
-def rchk_vectors(rng, n, folder):
+RCHK_EPOCHS = [
+    dict(coefs=(1024, 0, 0, 0), clip_base=8191, lambda_max=3000, peak_limit=0, mu_shift=2,
+         later=dict(peak_limit=65535, mu_shift=1)),
+    dict(coefs=(900, -200, 150, -60), clip_base=1000, lambda_max=5000, peak_limit=2000,
+         mu_shift=0, later=dict(mu_shift=15)),
+    dict(coefs=(2047, -2048, 2047, -2048), clip_base=32767, lambda_max=32767,
+         peak_limit=30000, mu_shift=4, later=dict(peak_limit=100, coefs=(-2048, 2047, 1, -1))),
+    dict(coefs=(1024, 0, 0, 0), clip_base=8191, lambda_max=0, peak_limit=65535, mu_shift=4,
+         later=dict(clip_base=5000)),
+]
+
+# Each coefficient alone at both limits, then whole sets at the limits, all at the largest CLIP_BASE
+RCHK_EXTREME_EPOCHS = [
+    dict(coefs=(2047, 0, 0, 0), clip_base=32767, lambda_max=32767, peak_limit=0, mu_shift=0,
+         later=dict(coefs=(-2048, 0, 0, 0), peak_limit=65535)),
+    dict(coefs=(0, 2047, 0, 0), clip_base=32767, lambda_max=32767, peak_limit=20000, mu_shift=1,
+         later=dict(coefs=(0, -2048, 0, 0), mu_shift=15)),
+    dict(coefs=(0, 0, 2047, 0), clip_base=32767, lambda_max=32767, peak_limit=30000, mu_shift=2,
+         later=dict(coefs=(0, 0, -2048, 0), peak_limit=65535, mu_shift=0)),
+    dict(coefs=(0, 0, 0, 2047), clip_base=32767, lambda_max=32767, peak_limit=16384, mu_shift=0,
+         later=dict(coefs=(0, 0, 0, -2048))),
+    dict(coefs=(2047, 2047, 2047, -2048), clip_base=32767, lambda_max=32767, peak_limit=16384, mu_shift=1,
+         later=dict(coefs=(-2048, -2048, -2048, 2047), peak_limit=65535, mu_shift=15)),
+    dict(coefs=(-2048, -2048, -2048, -2048), clip_base=32767, lambda_max=32767, peak_limit=32768, mu_shift=4,
+         later=dict(coefs=(2047, 2047, 2047, 2047), lambda_max=20000)),
+]
+
+
+class CountingRecheck(model.Recheck):
+    """Recheck that counts the filter outputs beyond 16 bits."""
+
+    saturated = 0
+
+    def filter_point(self, point):
+        taps = [point] + self.history
+        for part in (0, 1):
+            total = model.round_shift(sum(c * p[part] for c, p in zip(self.coefs, taps)), 10)
+            CountingRecheck.saturated += not model.fits(total, model.POINT_BITS)
+        return super().filter_point(point)
+
+
+def rchk_vectors(rng, n, folder, draw=random_point, epochs=RCHK_EPOCHS):
     half = n // 2
     settings_fields = ("coefs", "clip_base", "lambda_max", "peak_limit", "mu_shift")
-    epochs = [
-        dict(coefs=(1024, 0, 0, 0), clip_base=8191, lambda_max=3000, peak_limit=0, mu_shift=2,
-             later=dict(peak_limit=65535, mu_shift=1)),
-        dict(coefs=(900, -200, 150, -60), clip_base=1000, lambda_max=5000, peak_limit=2000,
-             mu_shift=0, later=dict(mu_shift=15)),
-        dict(coefs=(2047, -2048, 2047, -2048), clip_base=32767, lambda_max=32767,
-             peak_limit=30000, mu_shift=4, later=dict(peak_limit=100, coefs=(-2048, 2047, 1, -1))),
-        dict(coefs=(1024, 0, 0, 0), clip_base=8191, lambda_max=0, peak_limit=65535, mu_shift=4,
-             later=dict(clip_base=5000)),
-    ]
+    CountingRecheck.saturated = 0
     seq = []
     expect = {}
     pops = 0
@@ -406,7 +460,7 @@ def rchk_vectors(rng, n, folder):
 
     for epoch in epochs:
         current = {name: epoch[name] for name in settings_fields}
-        recheck = model.Recheck(current["coefs"], current["clip_base"], current["lambda_max"],
+        recheck = CountingRecheck(current["coefs"], current["clip_base"], current["lambda_max"],
                                 current["peak_limit"], current["mu_shift"])
         base = len(seq)
         frames = 36
@@ -431,7 +485,7 @@ def rchk_vectors(rng, n, folder):
                 changed = True
             start = 12 + latency("clip_yc", n) + frame * half
             scale = rng.choice([0, 2, 4, 6])
-            points = [(random_point(rng, 16, 0.0) >> scale, random_point(rng, 16, 0.0) >> scale)
+            points = [(draw(rng, 16, 0.0) >> scale, draw(rng, 16, 0.0) >> scale)
                       for _ in range(half)]
             rows[start - latency("clip_yc", n)][5] = 1
             expect[base + start - latency("clip_yc", n)] = (1 << 15) | recheck.next_threshold()
@@ -449,7 +503,10 @@ def rchk_vectors(rng, n, folder):
                         (row[5], 1)] + settings_word(row[6])) for row in seq]
     trace.expect = expect
     trace.write(folder, 134, 16)
-    return f"{len(seq)} cycles, {pops} blocks"
+    summary = f"{len(seq)} cycles, {pops} blocks"
+    if epochs is not RCHK_EPOCHS:
+        summary += f", {CountingRecheck.saturated} filter outputs saturated"
+    return summary
 
 
 UNITS = {
@@ -460,6 +517,15 @@ UNITS = {
     "rchk": rchk_vectors,
 }
 
+# Full-scale data, taps and coefficients at their limits, the largest CLIP_BASE
+EXTREME = {
+    "eq": dict(draw=extreme_point),
+    "rbuf": dict(draw=extreme_point),
+    "clip": dict(draw=extreme_point, thresholds=[32767] * 6 + [32766, 23170, 1, 0], listed_share=0.9,
+                 edge_share=0.15),
+    "rchk": dict(draw=extreme_point, epochs=RCHK_EXTREME_EPOCHS),
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -467,10 +533,16 @@ def main():
     parser.add_argument("--points", type=int, default=128, choices=(64, 128))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--extreme", action="store_true",
+                        help="values at their limits and saturating settings (eq, rbuf, clip, rchk)")
     args = parser.parse_args()
+    if args.extreme and args.unit not in EXTREME:
+        parser.error(f"no extreme vectors for {args.unit}")
     rng = random.Random(args.seed)
-    summary = UNITS[args.unit](rng, args.points, args.out)
-    print(f"dp_vectors: {args.unit} at {args.points} points, seed {args.seed}: {summary}")
+    options = EXTREME[args.unit] if args.extreme else {}
+    summary = UNITS[args.unit](rng, args.points, args.out, **options)
+    kind = "extreme vectors, " if args.extreme else ""
+    print(f"dp_vectors: {args.unit} at {args.points} points, {kind}seed {args.seed}: {summary}")
     return 0
 
 

@@ -127,6 +127,62 @@ def ifft_blocks(n, rng):
     return blocks
 
 
+# Full-scale blocks, taps at their limits and saturating spectra
+
+def corner_values(low, high):
+    return [(high, high), (low, low), (high, low), (low, high)]
+
+
+def fft_extreme_blocks(n, rng):
+    half = n // 2
+    corners = corner_values(-2048, 2047)
+    blocks = [(f"all {value}", [value] * n) for value in corners]
+    for first, second in ((corners[0], corners[1]), (corners[2], corners[3])):
+        blocks.append((f"alternating {first} {second}", [first if k % 2 == 0 else second for k in range(n)]))
+        blocks.append((f"halves {first} {second}", [first if k < half else second for k in range(n)]))
+    for position in (0, 1, half - 1, half, n - 1):
+        for value in corners:
+            blocks.append((f"impulse {value} at {position}", [value if k == position else (0, 0) for k in range(n)]))
+    for bin_index in (1, n // 4, half - 1, half, half + 1, n - 1):
+        points = []
+        for k in range(n):
+            angle = 2 * math.pi * bin_index * k / n
+            points.append((2047 if math.cos(angle) >= 0 else -2048, 2047 if math.sin(angle) >= 0 else -2048))
+        blocks.append((f"square bin {bin_index}", points))
+    for index in range(6):
+        blocks.append((f"corners {index}", [rng.choice(corners) for _ in range(n)]))
+    return blocks
+
+
+def limit_taps(n, rng):
+    values = corner_values(-8192, 8191) + [(8191, 0), (-8192, 0), (0, 8191), (0, -8192)]
+    return {"all 8191": [(8191, 8191)] * n, "all -8192": [(-8192, -8192)] * n,
+            "mixed": [rng.choice(values) for _ in range(n)]}
+
+
+def ifft_extreme_blocks(n, rng):
+    half = n // 2
+    top = (1 << 23) - 1
+    bottom = -(1 << 23)
+    corners = corner_values(bottom, top)
+    blocks = [(f"all {value}", [value] * n) for value in corners]
+    for first, second in ((corners[0], corners[1]), (corners[2], corners[3])):
+        blocks.append((f"alternating {first} {second}", [first if k % 2 == 0 else second for k in range(n)]))
+        blocks.append((f"halves {first} {second}", [first if k < half else second for k in range(n)]))
+    for position in (0, 1, half - 1, half, n - 1):
+        for value in corners:
+            blocks.append((f"impulse {value} at {position}", [value if k == position else (0, 0) for k in range(n)]))
+    for index in range(6):
+        blocks.append((f"corners {index}", [rng.choice(corners) for _ in range(n)]))
+
+    # Spectra that the forward transform and the equalizer can deliver
+    inputs = [block for name, block in fft_extreme_blocks(n, rng) if not name.startswith("impulse")]
+    for name, taps in limit_taps(n, rng).items():
+        for x in inputs[::3]:
+            blocks.append((f"equalized, taps {name}", model.equalize(model.fft_forward(x, n), taps, False)))
+    return blocks
+
+
 # Beats of one block at the unit input and output
 
 def fft_beats(x, n):
@@ -177,13 +233,18 @@ def main():
     parser.add_argument("--points", type=int, default=128, choices=[64, 128])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--extreme", action="store_true",
+                        help="full-scale and saturating blocks in place of the usual set")
     args = parser.parse_args()
 
     n = args.points
     half = n // 2
     rng = random.Random(args.seed)
     width = 12 if args.unit == "fft" else 24
-    blocks = fft_blocks(n, rng) if args.unit == "fft" else ifft_blocks(n, rng)
+    if args.extreme:
+        blocks = fft_extreme_blocks(n, rng) if args.unit == "fft" else ifft_extreme_blocks(n, rng)
+    else:
+        blocks = fft_blocks(n, rng) if args.unit == "fft" else ifft_blocks(n, rng)
     to_beats = fft_beats if args.unit == "fft" else ifft_beats
 
     stimulus = []
@@ -242,6 +303,8 @@ def main():
         handle.write("\n".join(stimulus) + "\n")
     with open(stem + "_expected.hex", "w", encoding="ascii") as handle:
         handle.write("\n".join(expected) + "\n")
+    if args.extreme and args.unit == "ifft" and saturated == 0:
+        raise SystemExit("the extreme blocks saturate no stage")
     print(f"{args.unit} N={n}: {len(blocks) + 5} blocks, {len(stimulus) - 1} cycles, "
           f"{len(expected) - 1} output beats, {saturated} saturations in the reference")
     return 0
