@@ -30,7 +30,7 @@ ALLOWED_LAYERS = [f"M{index}" for index in range(1, 8)]
 ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|TIE)")
 SCAN_FLOP = re.compile(r"^SDFH")
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 # Pin sides by port name
 PIN_SIDES = [

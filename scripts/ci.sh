@@ -38,17 +38,25 @@ verdict_ok() {
 step model $PYTHON -m pytest -q model
 step size_check make -s check-size
 step bench verdict_ok build/ci/bench.signoff.log signoff run signoff/txeq.toml --only lock,design,bench,coverage --out build/ci/signoff-bench
-step mutants verdict_ok build/ci/mutants.signoff.log signoff run signoff/txeq.toml --only mutants --out build/ci/signoff-mutants
 step eco_source make -s eco-source
 step eco_bench verdict_ok build/ci/eco_bench.signoff.log signoff run signoff/txeq_eco.toml --only design,bench,coverage --out build/ci/signoff-eco-bench
-step eco_mutants verdict_ok build/ci/eco_mutants.signoff.log signoff run signoff/txeq_eco.toml --only mutants --out build/ci/signoff-eco-mutants
-step place make -s place
-step equiv make -s equiv
-step early verdict_ok build/ci/early.signoff.log make -s early
-step floorplan make -s check-floorplan
-step scan_sim make -s scan-sim
-step reset_x_sim make -s reset-x-sim
-step clkctl_net_sim make -s clkctl-net-sim CLKCTL_NET_FINAL=$PWD/build/flow/results/asap7/txeq/base/3_place.v
+step eco_extreme make -s extreme-sim EXTREME_DESIGN=build/eco/design.json
+step r2_bench verdict_ok build/ci/r2_bench.signoff.log signoff run signoff/txeq_r2.toml --only design,bench,coverage --out build/ci/signoff-r2-bench
+step r2_mutants verdict_ok build/ci/r2_mutants.signoff.log signoff run signoff/txeq_r2.toml --only mutants --out build/ci/signoff-r2-mutants
+step r2_extreme make -s extreme-sim
+step r2_lockstep env LOCKSTEP_BUILD=build/ci/lockstep sh tests/unit/lockstep/run.sh
+step r2_fft_units env UNIT_RTL=r2/rtl UNIT_EXTREME=1 FFT_BUILD=build/ci/fft_r2 sh tests/unit/fft/run.sh
+step r2_dp_units env UNIT_RTL=r2/rtl UNIT_EXTREME=1 DP_BUILD=build/ci/dp_r2 bash tests/unit/dp/run.sh verilator
+step place make -s place VARIANT=r2
+step equiv make -s r2-equiv
+step early verdict_ok build/ci/early.signoff.log make -s early VARIANT=r2
+step floorplan make -s check-floorplan VARIANT=r2
+step scan_sim make -s scan-sim VARIANT=r2 SIM_CHECK_DEF=$PWD/build/flow/results/asap7/txeq/r2/3_place.def \
+  SCAN_CHAIN_REPORT=$PWD/build/flow/reports/scan_chains_r2.txt
+step reset_x_sim make -s reset-x-sim VARIANT=r2 SIM_CHECK_DEF=$PWD/build/flow/results/asap7/txeq/r2/3_place.def \
+  RTL_ROOT=$PWD RTL_DESIGN=r2/design.json
+step clkctl_net_sim make -s clkctl-net-sim VARIANT=r2 SYN_DIR=$PWD/build/r2/syn \
+  CLKCTL_NET_FINAL=$PWD/build/flow/results/asap7/txeq/r2/3_place.v
 
 if [ $failed -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

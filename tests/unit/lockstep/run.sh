@@ -1,5 +1,5 @@
 #!/bin/sh
-# Lockstep runs of the release 2.0 transforms against release 1.1
+# Lockstep runs of the release 2.0 units against release 1.1
 # The 1.1 units come from the patched copy (make eco-source), renamed so that
 # both can be built into one bench.
 set -u
@@ -53,6 +53,42 @@ for unit in fft ifft; do
         [ $status -eq 0 ] && grep -q "mismatches: PASS" "$work.run.log"
         result $? "$name lockstep"
     done
+done
+
+# Rename the 1.1 datapath units and the multiplier they share
+dp_cycles=${LOCKSTEP_DP_CYCLES:-1000000}
+dp_units="eq clip rchk rbuf mul_cs booth_code"
+renamed=$(echo $dp_units | sed 's/ /\\|/g')
+dp_golden=""
+for unit in $dp_units; do
+    if [ ! -f "$golden/txeq_$unit.sv" ]; then
+        echo "lockstep: $golden/txeq_$unit.sv is missing, run make eco-source"
+        result 1 "$unit golden"
+        continue
+    fi
+    sed "s/\\btxeq_\\($renamed\\)\\b/txeq_\\1_ref/g" "$golden/txeq_$unit.sv" > "$build/txeq_${unit}_ref.sv"
+    dp_golden="$dp_golden $build/txeq_${unit}_ref.sv"
+done
+
+# Take each 2.0 unit from the 2.0 folder where it has one
+dp_new=""
+for unit in $dp_units; do
+    if [ -f "$new/txeq_$unit.sv" ]; then dp_new="$dp_new $new/txeq_$unit.sv"; else dp_new="$dp_new $golden/txeq_$unit.sv"; fi
+done
+dp_macros="$root/rtl/txeq_ram_64x28.sv $root/model/macros/fakeram7_64x28.sv $root/rtl/txeq_regfile_64x64.sv \
+    $root/model/macros/fakeregfile_64x64.sv"
+
+for points in 64 128; do
+    name="eq, clip, rchk and rbuf N=$points"
+    work="$build/dp_$points"
+    echo "== $name: $dp_cycles cycles"
+    verilator --binary --timing -Wno-fatal -j 4 -GPOINTS="$points" --top-module dp_lockstep -Mdir "$work" -o sim \
+        "$here/dp_lockstep.sv" $dp_new $dp_golden $dp_macros > "$work.log" 2>&1 \
+        && "$work/sim" +cycles="$dp_cycles" > "$work.run.log" 2>&1
+    status=$?
+    grep "differences" "$work.run.log" | tail -n 2
+    [ $status -eq 0 ] && grep -q "cycles compared, 0 differences" "$work.run.log"
+    result $? "$name lockstep"
 done
 
 echo "lockstep: $passed passed, $failed failed"
