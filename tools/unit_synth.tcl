@@ -43,7 +43,7 @@ set_design_rules -same_polarity
 
 # Read and link the unit
 set parameters {}
-if {$top in {txeq_fft txeq_ifft txeq_blk txeq_rbuf}} { set parameters [list -parameter FFT_POINTS=$points] }
+if {$top in {txeq_fft txeq_ifft txeq_eq txeq_blk txeq_rbuf}} { set parameters [list -parameter FFT_POINTS=$points] }
 read_rtl -top $top {*}$parameters {*}$sources
 link_design $top
 
