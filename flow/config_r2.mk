@@ -29,6 +29,14 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 include $(BUILD_DIR)/outline_r2.mk
+# Outline frozen from the first full pass, as for release 1.0. Synthesis
+# gives 11,435 um2 of cells, scan flops, taps and macros, which at 54% is a
+# core of 185.382 x 114.210 um. The clock trees, hold buffers and repair
+# took that pass to 11,808 um2 after routing, 55.8%, so the core is sized
+# for 54% of the routed area. The die, which chip integration places, is
+# 1.6:1: 192.618 x 120.420 um, with 430 rows in a core of 188.298 x
+# 116.100 um 2.16 um inside each edge.
+export CORE_FROZEN = 188.298 116.100
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_r2.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

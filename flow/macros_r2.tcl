@@ -75,8 +75,8 @@ put_macro [lindex $blk 1] $core_left [expr {$core_middle_y + $channel / 2.0}] MY
 
 # Rows shorter than 14 um beside a macro get no tap, so every gap on the
 # south edge is at least that plus both row halos. On the smaller die a
-# macro goes to its place along the data flow, or as far west as that gap
-# allows.
+# macro goes to its place along the data flow, or as far east as that gap
+# asks.
 set least_gap [expr {14.0 + 2 * $::env(MACRO_ROWS_HALO_X)}]
 proc south_left {wanted previous gap} {
   return [expr {max($wanted, $previous + $gap)}]
@@ -86,11 +86,6 @@ proc south_left {wanted previous gap} {
 set fft [find_macros u_fft fakeregfile_32x46 2]
 lassign [macro_size [lindex $fft 0]] pair_width pair_height
 set fft_left [south_left [expr {$core_left + 0.19 * $core_width - $pair_width}] [expr {$core_left + $blk_width}] $least_gap]
-
-# Keep the gap to the tap memories, which stand beside the dsp_clk controller
-lassign [macro_size [lindex [find_macros u_eq fakeram7_64x28 4] 0]] tap_width tap_height
-set tap_left [expr {($core_left + $core_right) / 2.0 - 5.0 - $::env(MACRO_ROWS_HALO_X) - 1.0 - 2 * $tap_width}]
-set fft_left [expr {min($fft_left, $tap_left - $least_gap - 2 * $pair_width)}]
 set spans [list [put_pair $fft [expr {$fft_left + $pair_width}] $core_bottom]]
 
 # Put the tap memories in the middle, set A on the south edge and set B on
@@ -104,18 +99,24 @@ set taps [find_macros u_eq fakeram7_64x28 4]
 lassign [macro_size [lindex $taps 0]] tap_width tap_height
 set tap_center [expr {$core_middle_x - $controller_half_width - $::env(MACRO_ROWS_HALO_X) - 1.0 - $tap_width}]
 set tap_rows [list $core_bottom [expr {$core_top - $tap_height}]]
+
+# Set A moves east of that place where the gap after the forward transform
+# memories asks for it
+set tap_south_center [expr {[south_left [expr {$tap_center - $tap_width}] [lindex $spans end end] $least_gap] + $tap_width}]
+set tap_centers [list $tap_south_center $tap_center]
 foreach name $taps {
   if {![regexp {g_taps\\?\[(\d+)\\?\]} $name -> index]} {
     error "macros: no tap memory number in $name"
   }
   set y [lindex $tap_rows [expr {$index / 2}]]
+  set center [lindex $tap_centers [expr {$index / 2}]]
   if {$index % 2 == 0} {
-    put_macro $name [expr {$tap_center - $tap_width}] $y R0
+    put_macro $name [expr {$center - $tap_width}] $y R0
   } else {
-    put_macro $name $tap_center $y MY
+    put_macro $name $center $y MY
   }
 }
-lappend spans [list [expr {$tap_center - $tap_width}] [expr {$tap_center + $tap_width}]]
+lappend spans [list [expr {$tap_south_center - $tap_width}] [expr {$tap_south_center + $tap_width}]]
 
 # Put the inverse transform delay memories beside its commutator
 set ifft [find_macros u_ifft fakeregfile_32x46 2]
@@ -133,7 +134,7 @@ lappend spans [list $rbuf_left [expr {$rbuf_left + $rbuf_width}]]
 set previous [expr {$core_left + $blk_width}]
 foreach span [concat $spans [list [list $core_right $core_right]]] {
   lassign $span left right
-  if {$left - $previous < $least_gap} {
+  if {$left - $previous < $least_gap - 0.01} {
     error [format "macros: gap of %.2f um on the south edge at x = %.2f" [expr {$left - $previous}] $previous]
   }
   set previous $right
@@ -145,11 +146,38 @@ foreach span [concat $spans [list [list $core_right $core_right]]] {
 # past the row halo and its end caps, which must stay clear of blockages.
 set strip 6.0
 set offset [expr {$::env(MACRO_ROWS_HALO_X) + 0.3}]
-foreach y $tap_rows {
-  create_blockage -region [list [expr {$tap_center - $tap_width - $offset - $strip}] $y \
-    [expr {$tap_center - $tap_width - $offset}] [expr {$y + $tap_height}]] -max_density 40
-  create_blockage -region [list [expr {$tap_center + $tap_width + $offset}] $y \
-    [expr {$tap_center + $tap_width + $offset + $strip}] [expr {$y + $tap_height}]] -max_density 40
+# The well taps stand in columns 24.948 um apart from the core's west
+# edge, and a fixed tap under a blockage stops detailed placement, so a strip
+# that meets a column is split around it.
+proc strip_blockages {left right bottom top core_left} {
+  set pitch 24.948
+  set clear 0.5
+  set pieces [list [list $left $right]]
+  for {set column [expr {int(ceil(($left - $core_left) / $pitch))}]} \
+      {$core_left + $column * $pitch < $right + $clear} {incr column} {
+    set x [expr {$core_left + $column * $pitch}]
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece from to
+      if {$x + $clear <= $from || $x - $clear >= $to} {
+        lappend kept $piece
+        continue
+      }
+      if {$x - $clear - $from > 0.5} { lappend kept [list $from [expr {$x - $clear}]] }
+      if {$to - $x - $clear > 0.5} { lappend kept [list [expr {$x + $clear}] $to] }
+    }
+    set pieces $kept
+  }
+  foreach piece $pieces {
+    lassign $piece from to
+    create_blockage -region [list $from $bottom $to $top] -max_density 40
+  }
+}
+
+foreach y $tap_rows center $tap_centers {
+  set top [expr {$y + $tap_height}]
+  strip_blockages [expr {$center - $tap_width - $offset - $strip}] [expr {$center - $tap_width - $offset}] $y $top $core_left
+  strip_blockages [expr {$center + $tap_width + $offset}] [expr {$center + $tap_width + $offset + $strip}] $y $top $core_left
 }
 
 # Fence a clock controller's named cells into a region
