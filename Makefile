@@ -126,7 +126,7 @@ README_PICTURE := $(PROJECT_ROOT)/doc/images/txeq_routed.png
 
 readme-picture: gds
 	@mkdir -p $(dir $(README_PICTURE))
-	/usr/bin/convert $(LAYOUT_DIR)/routed.png -resize 900x -colors 64 $(README_PICTURE)
+	/usr/bin/convert $(ROUTED_PICTURE) -resize 900x -colors 64 $(README_PICTURE)
 
 # Early sign-off of the constraints and taps on the placed layout
 EARLY_CONFIG := $(if $(filter r2,$(VARIANT)),signoff/txeq_r2.toml,signoff/txeq.toml)
@@ -151,6 +151,7 @@ R2_MAKE = $(MAKE) --no-print-directory VARIANT=r2
 signoff:
 	$(R2_MAKE) gds
 	$(R2_MAKE) views VIEW_VARIANT=r2
+	$(R2_MAKE) r2-extreme-bench
 	$(R2_MAKE) $(LAYOUT_DIR)/results/asap7/txeq/r2/3_place.def
 	@failed=""; \
 	signoff run signoff/txeq_r2.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \

@@ -41,6 +41,7 @@ step bench verdict_ok build/ci/bench.signoff.log signoff run signoff/txeq.toml -
 step eco_source make -s eco-source
 step eco_bench verdict_ok build/ci/eco_bench.signoff.log signoff run signoff/txeq_eco.toml --only design,bench,coverage --out build/ci/signoff-eco-bench
 step eco_extreme make -s extreme-sim EXTREME_DESIGN=build/eco/design.json
+step r2_extreme_bench make -s r2-extreme-bench
 step r2_bench verdict_ok build/ci/r2_bench.signoff.log signoff run signoff/txeq_r2.toml --only design,bench,coverage --out build/ci/signoff-r2-bench
 step r2_mutants verdict_ok build/ci/r2_mutants.signoff.log signoff run signoff/txeq_r2.toml --only mutants --out build/ci/signoff-r2-mutants
 step r2_extreme make -s extreme-sim

@@ -54,6 +54,17 @@ top = "txeq_tb"
 files = ["build/eco/src/tb/txeq_tb.sv"]
 plusargs = ["+test=scan +shift_pulses"]
 
+# The extreme cases through the workload run, in the 1.1 testbench with
+# +case=NAME (make r2-extreme-bench), so that mutants and coverage see them
+[[extra_bench]]
+top = "txeq_tb"
+files = ["build/r2/extreme_tb.sv"]
+plusargs = ["+test=workload +case=extreme_rchk", "+test=workload +case=extreme_tap_top", "+test=workload +case=extreme_tap_bottom", "+test=workload +case=extreme_tap_mixed"]
+
+# The workload run of the main bench gives the activity for power
+[power]
+workload = "test=workload"
+
 # Scan inserted in layout
 [[inserted]]
 hold = { scan_en = 0 }

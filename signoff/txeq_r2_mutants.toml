@@ -4,7 +4,8 @@
 # not a sign-off:
 #   signoff run signoff/txeq_r2_mutants.toml --only mutants --seed N --out build/signoff/r2_mutants_N
 # The modules that 2.0 takes unchanged from release 1.1 are simulated as
-# written, so that the draw falls where the rewrites are.
+# written, so that the draw falls where the rewrites are. The registers, the
+# synchronizers and the reset synchronizers sit inside kept modules.
 include = "signoff/txeq_r2.toml"
 
 [[mutants.keep]]
@@ -20,23 +21,7 @@ module = "txeq_dfifo"
 reason = "unchanged in release 2.0; this review draws in the rewritten modules only"
 
 [[mutants.keep]]
-module = "txeq_regs_apb"
-reason = "unchanged in release 2.0; this review draws in the rewritten modules only"
-
-[[mutants.keep]]
-module = "txeq_regs_dsp"
-reason = "unchanged in release 2.0; this review draws in the rewritten modules only"
-
-[[mutants.keep]]
 module = "txeq_regs"
-reason = "unchanged in release 2.0; this review draws in the rewritten modules only"
-
-[[mutants.keep]]
-module = "txeq_sync"
-reason = "unchanged in release 2.0; this review draws in the rewritten modules only"
-
-[[mutants.keep]]
-module = "txeq_reset_sync"
 reason = "unchanged in release 2.0; this review draws in the rewritten modules only"
 
 [[mutants.keep]]
