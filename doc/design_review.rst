@@ -8,7 +8,9 @@ severity, the fix, the test or run that covers it and its state. Every fix was
 in the specification and the RTL from the start. The states below are those of
 commit 424540f at 64 points, and of run 06 for DR-5, DR-6, DR-7, DR-9 and
 R2-1. DR-10 to DR-15 are findings on the plan of release 1.1, the DAC FIFO
-slip status, and their states are those of run 08. Bench runs go through ``signoff run --only design,bench``, the
+slip status, and their states are those of run 08. DR-16 to DR-20 are
+findings on the plan of release 2.0, the compact derivative, and their
+states are those of runs 13 to 15. Bench runs go through ``signoff run --only design,bench``, the
 controller simulation through ``tools/clkctl_sim.sh`` and ``make
 clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
 ``make check-layout``.
@@ -220,3 +222,60 @@ clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
        and the crossing check
      - passes: 16 chains shift, dsp_clk chains 960 to 976 (1.6% apart), 37 on
        dac_clk and 285 on pclk (run 08); crossings 20 of 20
+   * - DR-16
+     - Release 2.0. The equivalence and rtl checks compare 2.0's layout with
+       2.0's own netlist and RTL, and the locked cases never saturate the
+       recheck accumulator, so a 2.0 recheck without its saturation would
+       pass every locked run.
+     - major
+     - Each rewritten unit is proved equal to its 1.1 unit where the
+       equivalence checker finishes, and otherwise compared with it in
+       lockstep runs and unit benches from the model over the full legal
+       ranges. Four extreme cases from the model run on 1.1 and on 2.0, also
+       as an extra bench of the 2.0 sign-off.
+     - unit equivalence (``tools/unit_equiv.sh``), ``tests/unit/lockstep``,
+       the unit benches with ``UNIT_EXTREME=1``, ``make extreme-sim`` on both
+       releases, and the planted faults ``recheck_wraps`` and
+       ``eighth_turn_scale``
+     - passes: u_clip proved, the other units without a proof; every
+       lockstep run, unit bench and extreme case passes on 1.1 and 2.0, and a
+       wrapping recheck fails two extreme cases and the datapath lockstep
+       runs (run 13)
+   * - DR-17
+     - Release 2.0. An outline derived from 2.0's own area and taken as its
+       goal would pass with the bar missed.
+     - major
+     - ``die_area_um2`` at most 23,900 is a goal of ``signoff/txeq_r2.toml``
+       from its first commit, and the frozen outline's area is a second goal.
+     - the goals check of every 2.0 sign-off run
+     - passes: 23,195.1 um2 against both (run 15)
+   * - DR-18
+     - Release 2.0. Half of the planned levers were already in 1.x, so the
+       bar would have rested on unmeasured levers.
+     - major
+     - The levers are measured per unit by trial synthesis: registers first,
+       then three-multiply products, constant multipliers and narrow rows,
+       and the layout's buffers per class and stage.
+     - trial synthesis of each unit and lever, recorded with cells and area
+       before and after; cells by class at each layout stage
+     - passes: standard-cell area 20.8% under 1.1 in synthesis (run 13);
+       lower hold margins saved 6 um2 and were not kept (run 14)
+   * - DR-19
+     - Release 2.0. Dropping the keep policy makes synthesis tie off constant
+       registers, which the structure and rtl checks cannot follow.
+     - major
+     - Registers that are constant or equal by construction are taken out in
+       the RTL, and synthesis keeps every register that remains.
+     - the placed-netlist equivalence in CI, and the structure and rtl checks
+       of the 2.0 sign-off
+     - passes: every register pairs, and the 67 that a trial without the
+       keep policy still joins are listed with their reasons (run 13)
+   * - DR-20
+     - Release 2.0. With 2.0's views in ``views/``, ``make signoff-1.1``
+       would compare another die with a fresh 1.1 build and fail.
+     - minor
+     - 1.1's views move to ``views/release-1.1`` and ``build/views-1.1``, and
+       ``signoff/txeq_eco.toml`` follows them.
+     - ``make signoff-1.1`` after 2.0's views land
+     - passes: SIGNOFF PASS for 1.1 with its rebuilt check, in a clean clone
+       (run 15)

@@ -1,24 +1,26 @@
 txeq integration notes
 ======================
 
-txeq is a flat hard block of 212.112 x 132.570 um with 11 SRAM macros inside.
+txeq is a flat hard block of 192.618 x 120.420 um with 11 SRAM macros inside.
 You place four copies in the modem, one per transmit chain. Each copy takes
 samples on dsp_clk from the west edge, drives the DAC PHY on dac_clk from the
 east edge, and is programmed over APB from the north edge. This page gives
 what the top level must provide and what it receives. It describes release
-1.1, the functional ECO that adds the DAC FIFO slip status to release 1.0.
-Clock, power and timing figures come from run 08 (the sign-off of the ECO
-layout), unless a row names another run.
+2.0, the compact derivative of release 1.1: the same function, ports, modes,
+register map and STATUS bits on a die of 23,195 um2 in place of 28,119.7 um2.
+Clock, power and timing figures come from run 15 (the sign-off of release
+2.0), unless a row names another run.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the ECO layout that ``make eco``
-leaves, under ``build/views``. The LEF and the Liberty models are also
-committed in ``views/``, and the sign-off compares them with a fresh build.
-The LEF keeps every pin of release 1.0 in the same shape and place, so a top
-built on release 1.0 takes release 1.1 without change. The release 1.0 views
-stay in ``views/release-1.0``.
+``make views`` builds every view from the release 2.0 layout, under
+``build/views``. The LEF and the Liberty models are also committed in
+``views/``, and the sign-off compares them with a fresh build. Release 2.0 is
+a new hard block: its outline and pin positions differ from those of 1.x,
+while each pin keeps its edge, layer and order, so a top built on 1.x must
+place and route the new abstract again. The release 1.1 views stay in
+``views/release-1.1`` and the release 1.0 views in ``views/release-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -72,14 +74,14 @@ carry the insertion delay of the block as ``min_clock_tree_path`` and
 - The reset ports, and ``scan_in`` outside shift, are bounded by
   ``set_max_delay -ignore_clock_latency``, which a model cannot hold. Their
   arcs contain the clock insertion, so under the same bound they read up to
-  251 ps optimistic at SS. Time these ports flat, from the netlist and SPEF.
+  232 ps optimistic at SS. Time these ports flat, from the netlist and SPEF.
 - Each model holds one mode's case values, so ``scan_out``, ``test_mode`` and
   ``scan_en`` have no arcs in the func models.
 
 The model check times each model in a one-instance wrapper with the block's
 port budgets and compares it with the flat block at the same corner
 (``views/model_check.txt``). On the sample, APB and DAC ports of the seven
-models the two agree within 0.7 ps once the reconvergence credit is added
+models the two agree within 0.6 ps once the reconvergence credit is added
 back.
 
 Figures that depend on the SRAMs are estimates. The macros have typical
@@ -91,7 +93,7 @@ Pins
 ----
 
 Signal pins are on M4 on the west and east edges and on M5 on the north edge.
-The south edge has no pins. The supply pins are 39 straps each of VDD and VSS
+The south edge has no pins. The supply pins are 35 straps each of VDD and VSS
 on M7 across the full height.
 
 .. list-table::
@@ -100,25 +102,25 @@ on M7 across the full height.
    * - Edge
      - Order
      - Layer
-   * - west, y = 61.1 to 71.5 um
+   * - west, y = 55.0 to 65.4 um
      - ``s_axis_tvalid`` at the bottom, then ``s_axis_tdata[0]`` up to
        ``s_axis_tdata[23]``
      - M4
-   * - east, y = 119.3 to 130.6 um
+   * - east, y = 107.2 to 118.4 um
      - from the top: ``dac_clk``, ``dac_valid``, ``dac_i[0]`` to ``dac_i[11]``,
        ``dac_q[0]`` to ``dac_q[11]``, ``dac_rst_n``
      - M4
-   * - north, x = 7.4 to 60.0 um
+   * - north, x = 6.7 to 56.0 um
      - from the west: ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``,
-       ``scan_out[1]``, ``apb_presetn``, ``pclk``, ``apb_psel``,
+       ``apb_presetn``, ``scan_out[1]``, ``pclk``, ``apb_psel``,
        ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``,
        ``apb_pwdata[0:31]`` with the pairs of chains 2 and 15 among them,
        ``apb_prdata[0:31]`` with chain 3 among them, ``apb_pready``,
        ``apb_pslverr``
      - M5
-   * - north, x = 68.0 to 207.1 um
+   * - north, x = 61.7 to 187.6 um
      - scan pairs 4, 5 and 6, then ``test_mode``, ``dsp_rst_n``,
-       ``scan_clk``, ``dsp_clk`` and ``scan_en`` at x = 104.6 to 107.1 um,
+       ``scan_clk``, ``dsp_clk`` and ``scan_en`` at x = 94.9 to 97.3 um,
        then scan pairs 7 to 14
      - M5
 
@@ -131,8 +133,8 @@ Copies can be placed R0 or mirrored. A mirrored copy moves its pins with it:
 MY puts the samples on the east edge and the DAC port on the west, and MX puts
 APB and scan on the south edge. The pins must still land on the top's routing
 tracks. Relative to the offset of an R0 copy on the top's grid, an MY copy
-needs its x offset shifted by 24 nm modulo 48 nm, which puts its north pins
-on M5 tracks, and an MX copy needs its y offset shifted by 30 nm modulo 48 nm,
+needs its x offset shifted by 30 nm modulo 48 nm, which puts its north pins
+on M5 tracks, and an MX copy needs its y offset shifted by 36 nm modulo 48 nm,
 which puts its west and east pins on M4 tracks. Neither mirror keeps every
 layer from M1 to M7 on track at once, which does not matter because the block
 is obstructed on M1 to M7 and the top reaches it only at its pins.
@@ -158,52 +160,52 @@ pins, mux and root gates included (late arrivals, derates included).
      - FF skew (ps)
    * - func, capture
      - dsp_clk
-     - 232.8 to 274.8
-     - 42.0
-     - 141.3 to 165.6
-     - 24.3
+     - 219.4 to 264.6
+     - 45.2
+     - 129.1 to 155.9
+     - 26.7
    * - func, capture
      - dac_clk
-     - 227.7 to 233.6
-     - 5.9
-     - 138.0 to 140.9
-     - 3.0
+     - 215.2 to 218.9
+     - 3.7
+     - 131.2 to 132.9
+     - 1.7
    * - func
      - pclk
-     - 235.6 to 244.9
-     - 9.4
-     - 141.9 to 147.6
-     - 5.7
+     - 222.2 to 226.9
+     - 4.7
+     - 132.1 to 137.0
+     - 4.9
    * - shift
      - scan_clk
-     - 247.8 to 305.4
-     - 57.6
-     - 152.0 to 183.4
-     - 31.4
+     - 233.1 to 290.6
+     - 57.5
+     - 141.3 to 171.8
+     - 30.5
    * - shift
      - dsp_clk (controller and synchronizers)
-     - 257.5 to 257.9
-     - 0.4
-     - 161.9 to 162.3
-     - 0.4
+     - 237.3 to 237.6
+     - 0.2
+     - 148.8 to 149.0
+     - 0.2
    * - shift
      - dac_clk (controller and synchronizers)
-     - 227.7 to 228.2
-     - 0.5
-     - 139.9 to 140.2
-     - 0.3
+     - 215.2 to 215.4
+     - 0.2
+     - 132.4 to 132.6
+     - 0.2
    * - capture
      - scan_clk (pclk flops)
-     - 247.8 to 257.2
-     - 9.4
-     - 152.0 to 157.7
-     - 5.7
+     - 233.1 to 237.7
+     - 4.7
+     - 141.3 to 146.2
+     - 4.9
 
-These figures come from the mode checks of ``make eco`` (run 08). The ECO's
-new flops hang on existing leaf nets, which moved dac_clk's skew at SS from
-2.7 to 5.9 ps and pclk's from 7.5 to 9.4 ps. The specification allows 350 ps
-of insertion and 80 ps of skew at SS in each fast domain. The Liberty models carry the same insertion at their corners,
-with func at TT as well.
+These figures come from the mode checks of ``make r2-check`` (run 15). On
+the smaller die the clock trees are shorter, so every insertion is 10 to 18
+ps below that of 1.1. The specification allows 350 ps of insertion and 80 ps
+of skew at SS in each fast domain. The Liberty models carry the same
+insertion at their corners, with func at TT as well.
 
 The DAC FIFO absorbs any phase between dsp_clk and dac_clk, but not a
 difference in frequency. The two PLLs must share a reference, so that the
@@ -356,15 +358,15 @@ paused and running, and judges every placement that keeps to the table.
      - Netlist
      - Pulses per capture
      - Functional pulses during shift
-   * - ``tools/clkctl_sim.sh`` (run 08)
+   * - ``tools/clkctl_sim.sh`` (run 15)
      - RTL
      - exactly 2 on every gate, full width
      - none
-   * - ``make clkctl-net-sim`` (run 08)
+   * - ``make clkctl-net-sim`` (run 15)
      - synthesized
      - exactly 2 on every gate, full width
      - none
-   * - ``make clkctl-net-sim`` (run 08)
+   * - ``make clkctl-net-sim`` (run 15)
      - routed
      - exactly 2 on every gate, full width
      - none
@@ -390,21 +392,21 @@ Power
      - Value
      - Source
    * - Power at the workload, TT
-     - 97.2 mW
-     - sign-off, run 08
+     - 90.0 mW (97.2 mW in 1.1)
+     - sign-off, run 15
    * - Standard-cell power, sustained workload, TT
-     - 65.9 mW
-     - ``make idle-ratio``, run 08
+     - 55.0 mW (65.9 mW in 1.1)
+     - ``make idle-ratio``, run 15
    * - Standard-cell power, muted with clocks running, TT
-     - 1.45 mW, 2.2% of the workload (limit 15%)
-     - ``make idle-ratio``, run 08
+     - 1.45 mW, 2.6% of the workload (limit 15%)
+     - ``make idle-ratio``, run 15
    * - Static IR drop of the block, each rail
-     - 0.98% of 0.7 V (6.9 mV)
-     - sign-off, run 08
+     - 0.95% of 0.7 V (6.7 mV)
+     - sign-off, run 15
 
 The sign-off's power covers the whole workload run, its start-up included,
 and the idle ratio compares windows with the pipeline full and muted. The IR
-drop is the block's own, with each rail fed over the full length of its 39 M7
+drop is the block's own, with each rail fed over the full length of its 35 M7
 straps. The specification gives 2.5% for each rail in all, and in a hierarchy
 the drops add, so the top's grid must deliver every copy's M7 straps within
 1.5% of the supply.

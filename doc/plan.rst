@@ -1026,3 +1026,241 @@ The following is known and left open in 1.1, besides what release 1.0 lists:
   pulse that spans a dac_clk rising edge leaves no such gap. The
   specification's minimum of 100 ns stands, and the probe was not kept as a
   test.
+
+Release 2.0
+-----------
+
+Release 2.0 is a compact derivative with the function of release 1.1 on a
+smaller die, for the four copies that the modem places. Every unit, all 11
+macros, the three modes, the 16 scan chains, the STATUS bits and the register
+map stay. The ports, clocks, modes, figures and the locked limits are those of
+1.1, and for settings held still the DAC stream is that of 1.1 word for word.
+The release 1.1 model stays the reference.
+
+Design changes
+~~~~~~~~~~~~~~
+
+The sources are the patched 1.1 copy with seven modules rewritten as whole
+files in ``r2/rtl``, which ``r2/design.json`` names in place of the copy's
+files. Each rewritten module keeps the ports and the pipeline depth of its
+1.1 module. The changes are exact for every legal input and setting for
+these reasons.
+
+- Registers that are constant, equal or complementary by construction are
+  taken out: Booth digit bits that do not vary over a stage's twiddles or
+  over a narrow operand, carry-save bits that the compressor tree leaves
+  constant, sum bits that cannot carry into a used bit, the lowest bit of a
+  butterfly difference (equal to that of the sum), the top tap address bit
+  at 64 points, and duplicated write data and mask flops of the rate buffer.
+  Each removed bit has the same value in every state that a reset reaches.
+- The FFT rotators of stages 4 to 6, the IFFT rotators of stages 1 to 3 and
+  the equalizer's tap products form a complex product with three real
+  multiplies. For data a + jb and twiddle or tap c + jd, the real part is
+  c(a + b) - b(c + d) and the imaginary part c(a + b) + a(d - c). The
+  specification rounds once, after the sum of the products, and the sums are
+  formed modulo a width that holds the full result, so the rounded bits are
+  those of 1.1. The pre-added data a + b is one bit wider than the data (26
+  bits in the IFFT's first rotator, 25 in the equalizer), and the twiddle
+  sums stay within 23,170, so they fit the 16-bit digit set. The equalizer
+  forms its tap sums after the tap read, so the tap macros stay 64 x 28.
+- The FFT's stage 3 and the IFFT's matching stage (stage 4 at 64 points) have
+  the twiddles 16384, 11585 - j11585, -j16384 and -11585 - j11585 (or their
+  conjugates). They select a, b, a + b, b - a or their negatives and scale by
+  the constant 11585 or by 2^14, in place of a Booth array.
+- ``txeq_mul_cs`` forms each Booth row at the operand width plus two bits with
+  an inverted sign bit, and one correction row holds the constant and the
+  negate bits, as the FFT's rows already did. Its sum and carry words differ
+  from 1.1's, but their sum modulo 2^W is the product, and no unit reads
+  either word alone.
+- u_clip and u_rchk form each sum of squares from one column-stacked array of
+  partial products, u_clip compares the power with the squared threshold one
+  stage earlier and delays only the result, and u_clip forms the DAC word as
+  ((v + 2^15) >> 16 + 2) >> 2, which equals (v + 2^15 + 2^17) >> 18.
+- u_eq and u_rchk register only the bits of each rounded sum that reach the
+  result, since (v + 2^11) >> 12 equals ((v >> 11) + 1) >> 1.
+
+The pipeline delay is unchanged: 177 cycles from a sample to the DAC port at
+64 points, one sample a cycle, as the testbench's workload run measures. A
+control write or tap swap therefore takes effect on the same block as in 1.1.
+
+Size
+~~~~
+
+Synthesis of the 2.0 design gives 62,433 cells and 8,908.9 um2 of standard
+cells, 20.8% under 1.1's 11,243.2 um2 (run 13). By unit, u_fft has 16,787
+cells, u_ifft 21,711, u_eq 8,672, u_rchk 6,406, u_clip 4,965, u_blk 672, u_rbuf
+613 and the rest 2,607.
+
+Floorplan
+~~~~~~~~~
+
+The outline is derived from 2.0's synthesized area as for 1.0: 9,052.2 um2 of
+cells, 846.4 um2 more for the scan flops, 74 um2 of taps and 1,461.9 um2 of
+macros come to 11,435 um2, a core of 185.382 x 114.210 um at 54% in a die of
+1.6:1. That outline's first full pass routed at 55.8%, after the clock trees,
+1,653 hold buffers and timing repair had added 3.3%, so the frozen core is
+sized for 54% of the routed area: 188.298 x 116.100 um, 2.16 um inside each
+edge of a die of 192.618 x 120.420 um (23,195 um2, 17.5% under 1.0's
+28,119.7 um2). The routed layout holds 53.75%.
+
+The macros are placed again for the smaller die, flush with the core edges
+and in the order of the data flow: u_blk's two memories on the west edge, the
+FFT delay memories on the south edge beside their commutator, the tap memories
+of set A on the south edge and of set B on the north edge beside the dsp_clk
+controller, the IFFT delay memories on the south edge, and u_rbuf on the south
+edge between u_ifft and u_clip. Rows shorter than 14 um beside a macro get no
+well tap, so each gap along the south edge is at least 18 um. On the smaller
+die the gap after the FFT memories pushes tap set A 3 um east of set B. The
+pins keep their edges, at positions that follow the new die (the
+integration notes list them). The clock plan is that of 1.0, with its
+budgets, and the shorter trunk is margin: insertion at SS is 264.6 ps for
+dsp_clk and 290.6 ps for scan_clk in shift, 10 to 18 ps below 1.1.
+
+What limits the die
+~~~~~~~~~~~~~~~~~~~
+
+The aim of about 19,500 um2 would need about 16% less routed area again.
+After the rewrites, the FFT and IFFT hold 38,000 of the 62,000 cells, and
+most of their area is the commutator delay lines in flops (1 to 8 words deep
+in each transform), the registered carry-save words of each product, and the
+saturation of every IFFT stage, all of which the function or the 888.9 ps
+clock needs. The register trial finds 67 more registers that synthesis could
+join, worth 116 um2 (run 13). The layout adds 3.3% after the scan swap, most
+of it hold buffers on scan links (run 14).
+
+Verification against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's equivalence and rtl checks compare the 2.0 layout with the 2.0
+netlist and RTL, so the claim that 2.0 computes what 1.1 does rests on these
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it compares
+     - Result
+   * - unit equivalence (``tools/unit_equiv.sh``)
+     - each rewritten unit's netlist with its 1.1 unit, mode settled
+     - u_clip proved in 472 s; no answer for the other units, whose unreset
+       registers differ from some power-up or whose product arrays have no
+       register relation the checker finds
+   * - ``tests/unit/lockstep/run.sh``
+     - the 1.1 and 2.0 units side by side, every output bit on every cycle,
+       at 64 and 128 points: 200,000 cycles for each transform and 1,000,000
+       for the equalizer, clip, recheck and rate buffer, with full-scale and
+       random data, taps and coefficients at their limits, gaps, stray frame
+       starts and resets
+     - no difference
+   * - ``tests/unit/fft/run.sh``, ``tests/unit/dp/run.sh`` with
+       ``UNIT_RTL=r2/rtl UNIT_EXTREME=1``
+     - the 2.0 units against the model's vectors and its full-scale vectors
+       (every point at the limits, taps at their limits, each FIR coefficient
+       at both extremes, CLIP_BASE 32767, saturation of each saturating stage)
+     - 32 and 63 steps pass
+   * - ``make extreme-sim`` on 1.1 and 2.0, and the extra bench of the 2.0
+       sign-off
+     - four top-level cases from the model in the locked testbench
+       (``tests/cases/extremes.rst``), among them the largest FIR set with
+       CLIP_BASE 32767, which saturates the recheck accumulator 778 times
+     - every case passes on 1.1 and on 2.0, so no 1.1 fault was found
+   * - planted faults ``recheck_wraps`` and ``eighth_turn_scale``
+     - a 2.0 recheck that wraps, and the FFT's eighth-turn scale at 11586
+     - the first fails two extreme cases (182 and 123 blocks differ) and the
+       datapath lockstep runs, the second fails the transform lockstep runs
+
+The inner stages of the IFFT cannot saturate from the ports, so only the
+unit benches reach their saturation.
+
+Mutants drawn in the rewritten modules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/txeq_r2_mutants.toml`` keeps the modules that 2.0 takes unchanged
+out of the draw, so that each draw falls in the seven rewritten modules and
+the top. Before the extreme cases ran as an extra bench, a draw under seed 1
+left the recheck's positive saturation (``value > 20'sd32767`` stuck at 0) as
+a survivor. With the extra bench, five draws (seeds 1 to 5) passed the bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - seed 1
+     - 96.7% (29 of 30)
+     - 80% (16 of 20)
+   * - seed 2
+     - 96.7% (29 of 30)
+     - 90% (18 of 20)
+   * - seed 3
+     - 90.0% (27 of 30)
+     - 75% (15 of 20)
+   * - seed 4
+     - 90.0% (27 of 30)
+     - 90% (18 of 20)
+   * - seed 5
+     - 93.3% (28 of 30)
+     - 90% (18 of 20)
+
+The survivors fall into two groups. Those of the first group are equivalent
+at the ports for the reasons given. Those of the second were not shown
+equivalent and no test of the project kills them in the sign-off's draw, so
+they stand as misses of the benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants (seed and number)
+     - Change
+     - Outcome
+   * - 4: 8
+     - ``apb_paddr[1]`` stuck at 0 at u_regs
+     - equivalent. Registers are word aligned, and the byte offset is an
+       unread input.
+   * - 1: 95, 3: 99
+     - u_rbuf ``read_done`` stuck at 1, or its reset value inverted
+     - equivalent, as mutant 90 of release 1.0. The macro holds its read data
+       until the next read.
+   * - 2: 97, 4: 101
+     - reset value of u_eq's ``set_q`` inverted
+     - equivalent. ``set_q`` is read only between frame starts, and the first
+       beat after a reset is a frame start, which loads it.
+   * - 4: 96
+     - ``in_valid`` stuck at 1 in u_eq's ``boundary``
+     - equivalent in the design. The FFT raises ``out_first`` only with
+       ``out_valid``.
+   * - 1: 90
+     - u_eq's pipeline valid and first flags not cleared by the reset
+     - equivalent for resets of the specified length. The flags shift in
+       ``in_valid``, which is low while the datapath is in reset, and are
+       clear after seven cycles, far inside the 100 ns minimum.
+   * - 5: 94
+     - IFFT delay memory enable stuck at 1
+     - equivalent, as mutant 103 of release 1.0. The memory is read and
+       written during a reset, and ``out_valid`` stays low until the first
+       block after the restart has passed the delay afresh.
+   * - 2: 100, 3: 108
+     - the recheck filter's history not cleared by the reset
+     - miss. After a restart the first three filter outputs use the samples
+       of the last stream. The locked reset runs do not end a stream with
+       values that move a threshold through the recheck.
+   * - 1: 102, 3: 95, 100 and 106, 5: 101
+     - the recheck's lambda queue: the push during a block start with two
+       entries, and the reset value of an entry
+     - miss. The branch runs only when a push meets a block start, and an
+       entry's reset value moves the first two thresholds by one LSB, which
+       no run puts on a sample's magnitude.
+   * - 1: 2, 3: 29, 4: 22 and 28, 5: 5 and 23
+     - one partial-product or compressor bit of a recheck product, or a
+       row of its carry words
+     - miss. Each moves the recheck FIR output by a power of two in some
+       cycles, which changes a threshold only when it moves a peak decision.
+       The datapath lockstep runs compare the recheck accumulators with 1.1
+       on every cycle, but the sign-off's draw does not run them.
+   * - 3: 12 and 24, 2: 20
+     - a carry bit of an IFFT or FFT rotator's words below the rounding, or
+       one partial-product bit of u_clip's square
+     - miss. Each moves a sum by a few LSBs below the rounded bits, which
+       changes the result only near a rounding boundary or at rare operands.

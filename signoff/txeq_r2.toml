@@ -13,6 +13,11 @@ gds = "build/flow/results/asap7/txeq/r2/6_final.gds"
 figure = "die_area_um2"
 max = 23900
 
+# The frozen outline: 192.618 x 120.420 um, 23,195.06 um2
+[[goal]]
+figure = "die_area_um2"
+max = 23196
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["model/macros/fakeregfile_64x64.sv"]
