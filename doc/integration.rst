@@ -56,9 +56,10 @@ The SDC views give every port delay as a plain number, counted from the
 clock arrival at the register nearest the mean arrival, which a comment above
 each group names with its early and late values at SS. They source no file,
 and each is read back in a fresh OpenROAD session when it is built. The
-numbers hold for SS. Against the project's own constraints, input slacks
-agree within 0.05 ps, and output slacks read 4 to 34 ps lower, because a
-plain number carries no reconvergence credit.
+numbers hold for SS. On the release 1.1 views, input slacks agreed with the
+project's own constraints within 0.05 ps, and output slacks read 4 to 34 ps
+lower, because a plain number carries no reconvergence credit. That
+comparison was not repeated on the 2.0 views.
 
 The Liberty models are written from constraints without the input driver, so
 that the driver of your own netlist is not counted twice. Their clock pins
