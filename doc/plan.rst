@@ -1180,7 +1180,9 @@ Mutants drawn in the rewritten modules
 out of the draw, so that each draw falls in the seven rewritten modules and
 the top. Before the extreme cases ran as an extra bench, a draw under seed 1
 left the recheck's positive saturation (``value > 20'sd32767`` stuck at 0) as
-a survivor. With the extra bench, five draws (seeds 1 to 5) passed the bars:
+a survivor. With the extra bench, five draws (seeds 1 to 5) passed the bars,
+as did the default draw over the whole design with the main bench alone,
+which is what binds at a release:
 
 .. list-table::
    :header-rows: 1
@@ -1188,6 +1190,9 @@ a survivor. With the extra bench, five draws (seeds 1 to 5) passed the bars:
    * - Draw
      - All modules
      - Control logic
+   * - default, whole design (``signoff/txeq_r2.toml``)
+     - 93.3% (28 of 30)
+     - 80% (16 of 20)
    * - seed 1
      - 96.7% (29 of 30)
      - 80% (16 of 20)
@@ -1215,6 +1220,12 @@ they stand as misses of the benches.
    * - Mutants (seed and number)
      - Change
      - Outcome
+   * - default: 19, 90, 91, 102 and 103
+     - the IFFT delay memory's write clock, u_rbuf's ``read_done``, the load
+       condition of a held control word, the idle-state reload of
+       ``mu_shift`` and the block builder's read enable
+     - equivalent, for the reasons given above for the same changes in the
+       draws of releases 1.0 and 1.1
    * - 4: 8
      - ``apb_paddr[1]`` stuck at 0 at u_regs
      - equivalent. Registers are word aligned, and the byte offset is an
@@ -1259,8 +1270,8 @@ they stand as misses of the benches.
        cycles, which changes a threshold only when it moves a peak decision.
        The datapath lockstep runs compare the recheck accumulators with 1.1
        on every cycle, but the sign-off's draw does not run them.
-   * - 3: 12 and 24, 2: 20
+   * - 3: 12 and 24, 2: 20, default: 27
      - a carry bit of an IFFT or FFT rotator's words below the rounding, or
-       one partial-product bit of u_clip's square
+       one partial-product bit of u_clip's or u_rchk's square
      - miss. Each moves a sum by a few LSBs below the rounded bits, which
        changes the result only near a rounding boundary or at rare operands.

@@ -208,3 +208,26 @@ clock tree, clocks are ideal and hold is not judged.
      - 80,837
      - 26,649
      - the release run of release 1.1
+   * - 13
+     - a2e78cf
+     - trial synthesis of each 2.0 unit and lever, and of the whole 2.0 design
+     - -127.6 (no wires, no repair)
+     -
+     -
+     -
+     -
+     - 62,433 (synthesis)
+     -
+     - release 2.0 area levers
+   * - 14
+     - a102f4c
+     - 2.0 layout passes A to C to GDS, sign-off in the working tree PASS but
+       for the record
+     - +25.3
+     - 0.0
+     - +6.3
+     - 0
+     - 0 router violations, DRC deck clean on the windows drawn
+     - 65,638
+     - 21,861
+     - release 2.0 outline and layout

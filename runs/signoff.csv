@@ -29,3 +29,18 @@ txeq_eco,setup_slack_ns,0.034586
 txeq_eco,synth_cells,75584
 txeq_eco,timed_endpoints,98245
 txeq_eco,wire_length_um,337749
+txeq_r2,bench_latency_cycles,177
+txeq_r2,bench_samples_per_cycle,1
+txeq_r2,cell_area_um2,10207
+txeq_r2,core_area_um2,21861.4
+txeq_r2,die_area_um2,23195.1
+txeq_r2,excepted_endpoints,2704
+txeq_r2,exceptions,43
+txeq_r2,hold_slack_ns,0.006299
+txeq_r2,max_delays_ns,6.7778
+txeq_r2,period_ns,0.8889
+txeq_r2,power_mw,89.9858
+txeq_r2,setup_slack_ns,0.025259
+txeq_r2,synth_cells,62422
+txeq_r2,timed_endpoints,83714
+txeq_r2,wire_length_um,269157
