@@ -45,9 +45,9 @@ step r2_extreme_bench make -s r2-extreme-bench
 step r2_bench verdict_ok build/ci/r2_bench.signoff.log signoff run signoff/txeq_r2.toml --only design,bench,coverage --out build/ci/signoff-r2-bench
 step r2_mutants verdict_ok build/ci/r2_mutants.signoff.log signoff run signoff/txeq_r2.toml --only mutants --out build/ci/signoff-r2-mutants
 step r2_extreme make -s extreme-sim
-step r2_lockstep env LOCKSTEP_BUILD=build/ci/lockstep sh tests/unit/lockstep/run.sh
-step r2_fft_units env UNIT_RTL=r2/rtl UNIT_EXTREME=1 FFT_BUILD=build/ci/fft_r2 sh tests/unit/fft/run.sh
-step r2_dp_units env UNIT_RTL=r2/rtl UNIT_EXTREME=1 DP_BUILD=build/ci/dp_r2 bash tests/unit/dp/run.sh verilator
+step r2_lockstep env LOCKSTEP_BUILD=$PWD/build/ci/lockstep sh tests/unit/lockstep/run.sh
+step r2_fft_units env UNIT_RTL=r2/rtl UNIT_EXTREME=1 FFT_BUILD=$PWD/build/ci/fft_r2 sh tests/unit/fft/run.sh
+step r2_dp_units env UNIT_RTL=r2/rtl UNIT_EXTREME=1 DP_BUILD=$PWD/build/ci/dp_r2 bash tests/unit/dp/run.sh verilator
 step place make -s place VARIANT=r2
 step equiv make -s r2-equiv
 step early verdict_ok build/ci/early.signoff.log make -s early VARIANT=r2

@@ -7,6 +7,12 @@ synth = "build/r2/syn/txeq.v"
 def = "build/flow/results/asap7/txeq/r2/6_final.def"
 gds = "build/flow/results/asap7/txeq/r2/6_final.gds"
 
+# Synthesis keeps every register, so the structure and rtl checks pair each
+# one with the RTL. The registers that constant or equal values would let it
+# join are taken out in the RTL where they are so by construction, and the
+# 67 that a trial without the keep policy still joins stay, as the record of
+# the release 2.0 levers lists.
+
 # The bar of the release: 15% under the release 1.0 die of 28,119.7 um2,
 # at 54% utilization and 1.6:1
 [[goal]]
