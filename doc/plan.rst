@@ -1098,7 +1098,7 @@ The outline is derived from 2.0's synthesized area as for 1.0: 9,052.2 um2 of
 cells, 846.4 um2 more for the scan flops, 74 um2 of taps and 1,461.9 um2 of
 macros come to 11,435 um2, a core of 185.382 x 114.210 um at 54% in a die of
 1.6:1. That outline's first full pass routed at 55.8%, after the clock trees,
-1,653 hold buffers and timing repair had added 3.3%, so the frozen core is
+1,639 hold buffers and timing repair had added 3.3%, so the frozen core is
 sized for 54% of the routed area: 188.298 x 116.100 um, 2.16 um inside each
 edge of a die of 192.618 x 120.420 um (23,195 um2, 17.5% under 1.0's
 28,119.7 um2). The routed layout holds 53.75%.
@@ -1275,3 +1275,38 @@ they stand as misses of the benches.
        one partial-product bit of u_clip's or u_rchk's square
      - miss. Each moves a sum by a few LSBs below the rounded bits, which
        changes the result only near a rounding boundary or at rare operands.
+
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/txeq_r2.toml`` includes the locked limits and holds two goals on
+the die area: the bar of 23,900 um2 and the frozen outline's 23,196 um2. Run
+15 is ``make signoff`` in a fresh clone of commit c9e064f: SIGNOFF PASS for
+release 2.0 with an empty pending list, every project check passed, and the
+figures of run 14 repeated exactly. In the same clone ``make signoff-1.1``
+and ``make signoff-1.0`` passed, so releases 1.1 and 1.0 still rebuild and
+sign off from their own sources. Run 16 is the release run (``signoff run
+signoff/txeq_r2.toml --release``) on that build, which also passed, with the
+record check and all eleven planted faults. Release 2.0 is commit c9e064f.
+
+The following is known and left open in 2.0, besides what releases 1.0 and
+1.1 list:
+
+- The die is 23,195 um2, under the bar, but not near the aim of 19,500 um2
+  (see What limits the die).
+- Only u_clip is proved equal to its 1.1 unit. u_fft, u_ifft, u_eq, u_rchk
+  and u_rbuf rest on the lockstep runs, the unit benches and the extreme
+  cases, which are simulations.
+- The transforms' trial synthesis ran at 64 points only. At 128 points the
+  rewritten units are covered by lint, the unit benches and the lockstep
+  runs.
+- Of the mutants drawn in the rewritten modules, 17 are misses of the
+  benches (the recheck's history and queue, single bits of the recheck
+  products and of the squares, and carries below the rounding), listed in
+  Mutants drawn in the rewritten modules.
+- The register trial still finds 67 registers that synthesis could join
+  (116 um2), which stay.
+- The design rule deck checked at least 230 of the die's 260 windows of
+  10 um in 19 draws, with no violation. At most 30 windows are unchecked.
+- The hand-off SDC views were not compared with the project's constraints
+  as they were for 1.1.

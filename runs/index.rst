@@ -231,3 +231,26 @@ clock tree, clocks are ideal and hold is not judged.
      - 65,638
      - 21,861
      - release 2.0 outline and layout
+   * - 15
+     - c9e064f
+     - make signoff from a fresh clone, PASS with every project check;
+       make signoff-1.1 and make signoff-1.0 in the same clone, PASS
+     - +25.3
+     - 0.0
+     - +6.3
+     - 0
+     - 0 router violations, DRC deck clean on the windows drawn
+     - 65,638
+     - 21,861
+     - release 2.0 signed off from a clean checkout
+   * - 16
+     - 5ab82f1
+     - release run of release 2.0 on the build of run 15, PASS
+     - +25.3
+     - 0.0
+     - +6.3
+     - 0
+     - 0 router violations, DRC deck clean on the windows drawn
+     - 65,638
+     - 21,861
+     - the release run of release 2.0

@@ -10,7 +10,7 @@ at-speed capture modes. The modem places four copies, one per transmit chain.
 
 ![Routed layout](doc/images/txeq_routed.png)
 
-The routed layout of release 2.0 (run 14): the block builder memories on the
+The routed layout of release 2.0 (run 15): the block builder memories on the
 west edge, the transform delay memories and tap set A on the south edge, tap
 set B on the north edge beside the dsp_clk controller, and the rate buffer
 near the east end. `make readme-picture VARIANT=r2` makes the picture.
@@ -29,37 +29,47 @@ Synthesis gives 20.8% less standard-cell area than 1.1. The aim of about
 19,500 um2 is not reached. The specification's Release 2.0 section says what
 changed, why each change is exact and what limits the die.
 
-Release 2.0 is not yet signed off from a clean checkout. In the working tree
-(run 14) its layout passed every check of the sign-off but the record, which
-had no row for 2.0 yet, and every project check (`make r2-check`). The
-figures below come from that layout, which the thread count and the stage
-digests rebuild exactly; the clean `make signoff` is run 15.
+Release 2.0 is signed off. Run 15 was `make signoff` in a fresh clone of
+commit c9e064f (build/ linked to an empty folder, an empty home): it
+synthesized and laid out release 2.0, built its views and gave SIGNOFF PASS
+for `signoff/txeq_r2.toml` with an empty `signoff/pending`, both die-area
+goals met and every project check passed (`make r2-check`). In the same
+clone `make signoff-1.1` and `make signoff-1.0` passed, so releases 1.1 and
+1.0 still rebuild and sign off from their own sources. Run 16, the release
+run (`signoff run signoff/txeq_r2.toml --release`) on the same build, gave
+SIGNOFF PASS with the record check and every planted fault. CI passed 20 of
+20 steps on a clean checkout of commit ac78a19. The figures below come from
+run 15 (commit c9e064f); the commits after it change documents, run records,
+CI settings and a comment of the 2.0 sign-off configuration only. The
+records are in `runs/`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Die area | 23,900 um2 (bar), frozen outline 23,196 um2 | 23,195.1 um2 | sign-off goals, run 14 | met |
-| Setup at SS, every mode | 888.9 ps period | slack +25.3 ps (func, capture) | sign-off, run 14 | met |
-| Hold at FF, every mode | 0 ps | slack +6.3 ps (shift) | sign-off, run 14 | met |
-| Crossings and asynchronous inputs | 5.889 ns (scan_en), 888.9 ps (the rest) | every listed crossing judged, 20 of 20 items | sign-off, run 14 | met |
+| Die area | 23,900 um2 (bar), frozen outline 23,196 um2 | 23,195.1 um2 | sign-off goals, run 15 | met |
+| Setup at SS, every mode | 888.9 ps period | slack +25.3 ps (func, capture) | sign-off, run 15 | met |
+| Hold at FF, every mode | 0 ps | slack +6.3 ps (shift) | sign-off, run 15 | met |
+| Crossings and asynchronous inputs | 5.889 ns (scan_en), 888.9 ps (the rest) | every listed crossing judged, 20 of 20 items | sign-off, run 15 | met |
 | Latency, sample in to DAC port | 360 cycles | 177 cycles | bench, workload run | met |
 | Throughput | 1 sample a cycle | 1.0 | bench, workload run | met |
-| Insertion and skew per fast domain, SS, every mode | 350 ps, 80 ps | dsp_clk 264.6 and 45.2 ps, dac_clk 218.9 and 3.7 ps (func, capture); scan_clk 290.6 and 57.5 ps (shift) | `make r2-check`, run 14 | met |
-| Capture pulses per controller | exactly two full-rate pulses per capture, none in shift | two and none, on the RTL and on the synthesized and routed netlists | controller benches, run 14 | met |
-| Muted standard-cell power | 15% of the workload's | 2.6% (1.448 mW against 55.038 mW at TT) | `make idle-ratio`, run 14 | met |
-| SLVT share of cells | 35% | 6.4% | `make check-layout`, run 14 | met |
-| Die aspect | 1.6:1 | 192.618 x 120.420 um, 1.600:1 (core 1.622:1) | `make check-layout`, run 14 | met |
-| Utilization | 54% | 53.75% | `make check-layout`, run 14 | met |
-| M5 density (technology LEF) | 15% to 90% a 20 um window | 17.5% to 34.9% after fill | `make check-density`, run 14 | met |
-| Static IR drop | 2.5% | 0.95% (6.7 mV) | sign-off, run 14 | met |
-| Power at the workload | none stated | 90.0 mW at TT | sign-off, run 14 | estimate |
-| Scan chains | 16, dsp_clk chains within 5% | 14 of 802 to 803 on dsp_clk, 37 on dac_clk, 285 on pclk, all shift on the routed netlist | `make scan-sim`, run 14 | met |
-| Design rules | no violation | 0 violations on the windows drawn | sign-off drc | met on the windows checked |
+| Insertion and skew per fast domain, SS, every mode | 350 ps, 80 ps | dsp_clk 264.6 and 45.2 ps, dac_clk 218.9 and 3.7 ps (func, capture); scan_clk 290.6 and 57.5 ps (shift) | `make r2-check`, run 15 | met |
+| Capture pulses per controller | exactly two full-rate pulses per capture, none in shift | two and none, on the RTL and on the synthesized and routed netlists | controller benches, run 15 | met |
+| Muted standard-cell power | 15% of the workload's | 2.6% (1.448 mW against 55.038 mW at TT) | `make idle-ratio`, run 15 | met |
+| SLVT share of cells | 35% | 6.4% | `make check-layout`, run 15 | met |
+| Die aspect | 1.6:1 | 192.618 x 120.420 um, 1.600:1 (core 1.622:1) | `make check-layout`, run 15 | met |
+| Utilization | 54% | 53.75% | `make check-layout`, run 15 | met |
+| M5 density (technology LEF) | 15% to 90% a 20 um window | 17.5% to 34.9% after fill | `make check-density`, run 15 | met |
+| Static IR drop | 2.5% | 0.95% (6.7 mV) | sign-off, run 15 | met |
+| Power at the workload | none stated | 90.0 mW at TT | sign-off, run 15 | estimate |
+| Scan chains | 16, dsp_clk chains within 5% | 14 of 802 to 803 on dsp_clk, 37 on dac_clk, 285 on pclk, all shift on the routed netlist | `make scan-sim`, run 15 | met |
+| Design rules | no violation | 0 violations in 19 draws of 52 windows, at least 230 distinct windows of 260 | sign-off drc, default draw and seeds 1 to 18 | met on the windows checked |
 
 The following stay unmeasured, because the kit and the macro views leave them
 so, and the specification's Release sections list them with the rest:
 
 - The SRAM macros have typical views only, so timing and power through them
   are estimates.
+- The design rule deck runs on a sample of the die's windows; at most 30 of
+  the 260 windows have not been checked on the release 2.0 layout.
 - ASAP7 has no LVS deck, so the layout is traced to the cell pins without
   device extraction.
 - Only u_clip of the rewritten units is proved equal to its 1.1 unit by the
