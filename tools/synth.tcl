@@ -1,7 +1,8 @@
 # txeq synthesis
 
 # Read the arguments as option and value pairs
-set options [dict create -root . -design design.json -out build/syn/n128 -points 128 -threads 4 -stages 1]
+set options [dict create -root . -design design.json -sdc constraints/txeq_func.sdc -out build/syn/n128 -points 128 \
+    -threads 4 -stages 1]
 foreach {key value} $argv {
     if {![dict exists $options $key]} { error "unknown option $key, expected one of [dict keys $options]" }
     dict set options $key $value
@@ -71,7 +72,7 @@ puts "synth: [llength $clock_cells] clock gate and mux cells held"
 set_dont_touch $clock_cells
 
 # Read the functional constraints
-read_sdc -read_dir /opt/signoff $root/constraints/txeq_func.sdc
+read_sdc -read_dir /opt/signoff [file join $root [dict get $options -sdc]]
 
 # Synthesize, with the stages that guide the equivalence checker
 set stage_args {}

@@ -26,6 +26,13 @@ R2_SYN_NETLIST = $(R2_SYN_DIR)/txeq.v
 R2_SYN_CMD = gatesyn $(TOOLS_DIR)/synth.tcl -root $(PROJECT_ROOT) -design $(R2_DESIGN) -out $(R2_SYN_DIR) \
              -points $(FFT_POINTS) -threads $(SYN_THREADS)
 
+# Synthesis of release 3.0 at 800 ps, with its own design file and constraints
+G125_DESIGN ?= g125/design.json
+G125_SYN_DIR ?= $(PROJECT_ROOT)/build/g125/syn
+G125_SYN_NETLIST = $(G125_SYN_DIR)/txeq.v
+G125_SYN_CMD = gatesyn $(TOOLS_DIR)/synth.tcl -root $(PROJECT_ROOT) -design $(G125_DESIGN) \
+               -sdc constraints/g125/txeq_func.sdc -out $(G125_SYN_DIR) -points $(FFT_POINTS) -threads $(SYN_THREADS)
+
 # Trial synthesis of one unit, for the area levers
 UNIT_SYN_CMD = gatesyn $(TOOLS_DIR)/unit_synth.tcl -points $(FFT_POINTS) -threads $(SYN_THREADS)
 
@@ -60,7 +67,7 @@ EQUIV_DESIGN ?= design.json
 EQUIV_PLACE_CMD = bash $(TOOLS_DIR)/equiv_place.sh $(PROJECT_ROOT) $(PLACED_NETLIST) $(EQUIV_DIR) \
                   $(SYN_DIR)/stages $(FFT_POINTS) $(EQUIV_THREADS) $(EQUIV_DESIGN)
 
-.PHONY: synth eco-synth r2-synth sdc-check sim equiv equiv-synth
+.PHONY: synth eco-synth r2-synth g125-synth sdc-check sim equiv equiv-synth
 
 synth:
 	@mkdir -p $(SYN_DIR)
@@ -77,15 +84,30 @@ r2-synth:
 	( $(R2_SYN_CMD); echo $$? > $(R2_SYN_DIR)/synth.rc ) 2>&1 | tee $(R2_SYN_DIR)/synth.log
 	@exit $$(cat $(R2_SYN_DIR)/synth.rc)
 
+g125-synth:
+	@mkdir -p $(G125_SYN_DIR)
+	( $(G125_SYN_CMD); echo $$? > $(G125_SYN_DIR)/synth.rc ) 2>&1 | tee $(G125_SYN_DIR)/synth.log
+	@exit $$(cat $(G125_SYN_DIR)/synth.rc)
+
 sdc-check:
 	@mkdir -p $(SYN_DIR)/sdc
 	@failed=""; for mode in func shift capture; do \
-	  SDC_MODE=$$mode SDC_NETLIST=$(SYN_NETLIST) $(PNR_CMD) -log $(SYN_DIR)/sdc/$$mode.log \
+	  SDC_MODE=$$mode SDC_DIR=$(SDC_DIR) SDC_NETLIST=$(SYN_NETLIST) $(PNR_CMD) -log $(SYN_DIR)/sdc/$$mode.log \
 	    $(PROJECT_ROOT)/constraints/check_modes.tcl > /dev/null || failed="$$failed $$mode"; \
 	  grep '^check:\|^Warning:\|^worst\|^tns\|^\[WARNING STA\|^\[ERROR' $(SYN_DIR)/sdc/$$mode.log; \
 	  if grep -q '^\[WARNING STA\|^\[ERROR' $(SYN_DIR)/sdc/$$mode.log; then failed="$$failed $$mode"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "sdc-check: failed in$$failed"; exit 1; fi; echo "sdc-check: all modes clean"
+	if [ -n "$$failed" ]; then echo "g125-synth:
+	@mkdir -p $(G125_SYN_DIR)
+	( $(G125_SYN_CMD); echo $$? > $(G125_SYN_DIR)/synth.rc ) 2>&1 | tee $(G125_SYN_DIR)/synth.log
+	@exit $$(cat $(G125_SYN_DIR)/synth.rc)
+
+sdc-check: failed in$$failed"; exit 1; fi; echo "g125-synth:
+	@mkdir -p $(G125_SYN_DIR)
+	( $(G125_SYN_CMD); echo $$? > $(G125_SYN_DIR)/synth.rc ) 2>&1 | tee $(G125_SYN_DIR)/synth.log
+	@exit $$(cat $(G125_SYN_DIR)/synth.rc)
+
+sdc-check: all modes clean"
 
 sim:
 	@mkdir -p $(SIM_DIR)
