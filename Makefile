@@ -4,6 +4,12 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
+
+# Layout variant: base is release 1.0, r2 is release 2.0, g125 is release
+# 3.0, each with its own netlist, settings, outline, constraints and stamps
+VARIANT ?= base
+SDC_DIR := $(PROJECT_ROOT)/constraints$(if $(filter g125,$(VARIANT)),/g125)
+
 include flow/sim_checks.mk
 include flow/power.mk
 
@@ -14,9 +20,6 @@ SHELL := /bin/bash
 LAYOUT_THREADS ?= 8
 LAYOUT_DIR := $(PROJECT_ROOT)/build/flow
 
-# Layout variant: base is release 1.0, r2 is release 2.0, each with its own
-# netlist, settings, outline and stamps
-VARIANT ?= base
 ifeq ($(VARIANT),base)
 LAYOUT_CONFIG := $(PROJECT_ROOT)/flow/config.mk
 LAYOUT_NETLIST = $(SYN_NETLIST)
@@ -29,14 +32,20 @@ LAYOUT_NETLIST = $(R2_SYN_NETLIST)
 LAYOUT_OUTLINE := $(LAYOUT_DIR)/outline_r2.mk
 STAMPS := $(LAYOUT_DIR)/stamps/r2
 PICTURE_SUFFIX := _r2
+else ifeq ($(VARIANT),g125)
+LAYOUT_CONFIG := $(PROJECT_ROOT)/flow/config_g125.mk
+LAYOUT_NETLIST = $(G125_SYN_NETLIST)
+LAYOUT_OUTLINE := $(LAYOUT_DIR)/outline_g125.mk
+STAMPS := $(LAYOUT_DIR)/stamps/g125
+PICTURE_SUFFIX := _g125
 else
-$(error VARIANT must be base or r2)
+$(error VARIANT must be base, r2 or g125)
 endif
 RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/$(VARIANT)
 BASE_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/base
 BASE_STAMPS := $(LAYOUT_DIR)/stamps
 REPORTS := $(LAYOUT_DIR)/reports/asap7/txeq/$(VARIANT)
-FLOW_SDC := $(PROJECT_ROOT)/constraints/txeq_func.sdc
+FLOW_SDC := $(SDC_DIR)/txeq_func.sdc
 PLACED_DEF := $(RESULTS)/3_place.def
 PICTURE := $(LAYOUT_DIR)/placed$(PICTURE_SUFFIX).png
 MACRO_NAMES := $(shell sed -n 's/^export MACRO_NAMES = //p' $(PROJECT_ROOT)/flow/config.mk)
@@ -73,7 +82,7 @@ $(SYN_NETLIST): $(STAMPS)/synth.sum
 
 # Floorplan: outline, pins, macros, scan swap, taps and grid
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(FLOW_SDC) $(LAYOUT_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,floorplan.py \
-  pins.tcl $(notdir $(MACRO_SCRIPT)) scan_swap.tcl pdn.tcl) $(if $(filter r2,$(VARIANT)),$(PROJECT_ROOT)/flow/config.mk)
+  pins.tcl $(notdir $(MACRO_SCRIPT)) scan_swap.tcl pdn.tcl) $(if $(filter r2 g125,$(VARIANT)),$(PROJECT_ROOT)/flow/config.mk)
 MACRO_SCRIPT = $(shell sed -n 's/^export MACRO_PLACEMENT_TCL = $$(FLOW_DIR)\///p' $(LAYOUT_CONFIG))
 
 $(STAMPS)/floorplan.sum: FORCE $(LAYOUT_NETLIST)
@@ -129,7 +138,7 @@ readme-picture: gds
 	/usr/bin/convert $(ROUTED_PICTURE) -resize 900x -colors 64 $(README_PICTURE)
 
 # Early sign-off of the constraints and taps on the placed layout
-EARLY_CONFIG := $(if $(filter r2,$(VARIANT)),signoff/txeq_r2.toml,signoff/txeq.toml)
+EARLY_CONFIG := $(if $(filter g125,$(VARIANT)),signoff/txeq_g125.toml,$(if $(filter r2,$(VARIANT)),signoff/txeq_r2.toml,signoff/txeq.toml))
 
 early: $(PLACED_DEF)
 	signoff run $(EARLY_CONFIG) --early $(PLACED_DEF) --out $(LAYOUT_DIR)/early$(PICTURE_SUFFIX)
@@ -231,3 +240,4 @@ clean-layout:
 -include flow/eco.mk
 -include flow/views.mk
 -include flow/r2.mk
+-include flow/g125.mk

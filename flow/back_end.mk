@@ -18,7 +18,7 @@ $(FILL_LAYERS): $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 # Build the clock tree and repair timing on it
 CTS_INPUTS = $(RESULTS)/3_place.odb $(LAYOUT_CONFIG) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,cts_prepare.tcl \
   cts_repair.tcl eco_shift.tcl route_figures.tcl) \
-  $(PROJECT_ROOT)/constraints/txeq_shift.sdc
+  $(SDC_DIR)/txeq_shift.sdc
 
 $(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb
 	$(call digest,$(CTS_INPUTS))
@@ -28,7 +28,7 @@ $(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(BACK_END) do-4_1_cts
 	$(BACK_END) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=4_2_shift \
-	  SHIFT_SDC_FILE=$(PROJECT_ROOT)/constraints/txeq_shift.sdc
+	  SHIFT_SDC_FILE=$(SDC_DIR)/txeq_shift.sdc
 	cp $(RESULTS)/4_2_shift.odb $@
 
 cts: $(RESULTS)/4_cts.odb
@@ -49,7 +49,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum
 ECO_MODES := shift func capture
 ECO_HOLD_MARGIN ?= 3
 ECO_INPUTS = $(RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/eco_route.tcl $(PROJECT_ROOT)/flow/route_figures.tcl \
-  $(foreach mode,$(ECO_MODES),$(PROJECT_ROOT)/constraints/txeq_$(mode).sdc)
+  $(foreach mode,$(ECO_MODES),$(SDC_DIR)/txeq_$(mode).sdc)
 
 $(STAMPS)/eco.sum: FORCE $(RESULTS)/5_3_fillcell.odb
 	$(call digest,$(ECO_INPUTS))
@@ -58,7 +58,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum
 	input=5_3_fillcell.odb; \
 	for mode in $(ECO_MODES); do \
 	  $(BACK_END) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode LAYOUT_MODE=$$mode \
-	    ECO_INPUT=$$input ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MODE_SDC_FILE=$(PROJECT_ROOT)/constraints/txeq_$$mode.sdc || exit 1; \
+	    ECO_INPUT=$$input ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MODE_SDC_FILE=$(SDC_DIR)/txeq_$$mode.sdc || exit 1; \
 	  input=5_4_eco_$$mode.odb; \
 	done; \
 	cp $(RESULTS)/$$input $@
@@ -85,7 +85,7 @@ $(STAMPS)/modes.pass: $(RESULTS)/6_final.gds $(PROJECT_ROOT)/flow/route_modes.tc
 	@rm -f $@
 	for mode in $(MODES); do \
 	  $(BACK_END) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/route_modes.tcl RUN_LOG_NAME_STEM=6_modes_$$mode LAYOUT_MODE=$$mode \
-	    MODE_SDC_FILE=$(PROJECT_ROOT)/constraints/txeq_$$mode.sdc CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	    MODE_SDC_FILE=$(SDC_DIR)/txeq_$$mode.sdc CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
 	    CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) || exit 1; \
 	done
 	@touch $@

@@ -55,7 +55,7 @@ $(ECO_RESULTS)/5_5_eco_functional.odb: $(BASE_STAMPS)/eco_route.sum
 
 # Check hold in every mode on the extracted wires, and pad what misses
 ECO_REPAIR_INPUTS = $(ECO_RESULTS)/5_5_eco_functional.odb $(addprefix $(PROJECT_ROOT)/flow/,eco_repair.tcl \
-  eco_place.tcl route_figures.tcl) $(foreach mode,$(ECO_MODES),$(PROJECT_ROOT)/constraints/txeq_$(mode).sdc)
+  eco_place.tcl route_figures.tcl) $(foreach mode,$(ECO_MODES),$(SDC_DIR)/txeq_$(mode).sdc)
 
 $(BASE_STAMPS)/eco_repair.sum: FORCE $(ECO_RESULTS)/5_5_eco_functional.odb
 	$(call digest,$(ECO_REPAIR_INPUTS))
@@ -65,7 +65,7 @@ $(ECO_RESULTS)/5_route.odb: $(BASE_STAMPS)/eco_repair.sum
 	for mode in $(ECO_MODES); do \
 	  $(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair_$$mode \
 	    LAYOUT_MODE=$$mode ECO_INPUT=$$input ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
-	    MODE_SDC_FILE=$(PROJECT_ROOT)/constraints/txeq_$$mode.sdc || exit 1; \
+	    MODE_SDC_FILE=$(SDC_DIR)/txeq_$$mode.sdc || exit 1; \
 	  input=5_6_eco_repair_$$mode.odb; \
 	done; \
 	cp $(ECO_RESULTS)/$$input $@
@@ -97,7 +97,7 @@ $(BASE_STAMPS)/eco_modes.pass: $(ECO_RESULTS)/6_final.gds $(PROJECT_ROOT)/flow/r
 	@rm -f $@
 	for mode in $(MODES); do \
 	  $(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/route_modes.tcl RUN_LOG_NAME_STEM=6_modes_$$mode \
-	    LAYOUT_MODE=$$mode MODE_SDC_FILE=$(PROJECT_ROOT)/constraints/txeq_$$mode.sdc \
+	    LAYOUT_MODE=$$mode MODE_SDC_FILE=$(SDC_DIR)/txeq_$$mode.sdc \
 	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) || exit 1; \
 	done
 	@touch $@

@@ -23,7 +23,7 @@ POWER_SIM = SIM_THREADS=$(SIM_THREADS) bash $(TOOLS_DIR)/power_sim.sh
 idle-ratio:
 	@mkdir -p $(POWER_DIR)
 	cd $(PROJECT_ROOT) && python3 scripts/idle_ratio.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) \
-	  --sdc constraints/txeq_func.sdc --work $(POWER_DIR)/$(POWER_CORNER) --corner $(POWER_CORNER) \
+	  --sdc $(SDC_DIR)/txeq_func.sdc --work $(POWER_DIR)/$(POWER_CORNER) --corner $(POWER_CORNER) \
 	  --simulate "$(POWER_SIM)" --analyze "$(PNR_CMD)" --power-script scripts/power.tcl \
 	  --workload-bench $(POWER_WORKLOAD_BENCH) --workload-top $(POWER_WORKLOAD_TOP) \
 	  --workload-args "$(POWER_WORKLOAD_ARGS)" --idle-bench tb/idle_tb.sv --idle-top idle_tb

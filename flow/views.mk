@@ -13,7 +13,7 @@ VIEW_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(VIEW_CONFIG) NUM_CORES=$(VIEW_THREADS) F
 
 # Views are made from the final results alone and never start the layout
 VIEW_RESULTS := $(addprefix $(VIEW_SOURCE_DIR)/6_final.,odb def gds spef v)
-VIEW_SDCS := $(foreach mode,func shift capture,$(PROJECT_ROOT)/constraints/txeq_$(mode).sdc)
+VIEW_SDCS := $(foreach mode,func shift capture,$(SDC_DIR)/txeq_$(mode).sdc)
 VIEW_NEED_LAYOUT = @for file in $(VIEW_RESULTS); do \
   test -f $$file || { echo "views: $$file is missing, run make gds first"; exit 1; }; done
 
@@ -84,9 +84,9 @@ $(VIEWS_DIR)/sdc/txeq_%.sdc: $(STAMPS)/views_$(VIEW_VARIANT)_sdc.sum
 	@mkdir -p $(@D) $(VIEW_SDC_WORK)
 	$(VIEW_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
 	  $(VIEW_CORNER_ss) VIEW_DB=$(VIEW_SOURCE_DIR)/6_final.odb VIEW_SPEF=$(VIEW_SOURCE_DIR)/6_final.spef \
-	  VIEW_MODE_SDC=$(PROJECT_ROOT)/constraints/txeq_$*.sdc VIEW_ARRIVALS=$(VIEW_SDC_WORK)/txeq_$*_arrivals.tsv \
+	  VIEW_MODE_SDC=$(SDC_DIR)/txeq_$*.sdc VIEW_ARRIVALS=$(VIEW_SDC_WORK)/txeq_$*_arrivals.tsv \
 	  VIEW_OPEN_PORTS=$(VIEW_SDC_WORK)/txeq_$*_open_ports.txt
-	python3 $(PROJECT_ROOT)/scripts/views_sdc.py --sdc $(PROJECT_ROOT)/constraints/txeq_$*.sdc \
+	python3 $(PROJECT_ROOT)/scripts/views_sdc.py --sdc $(SDC_DIR)/txeq_$*.sdc \
 	  --arrivals $(VIEW_SDC_WORK)/txeq_$*_arrivals.tsv --source $(VIEW_SOURCE) --out $@.new
 	$(VIEW_LAYOUT) OPENROAD_EXE=openroad run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc_check.tcl \
 	  RUN_LOG_NAME_STEM=views_sdc_check_$* VIEW_SDC_FILE=$@.new VIEW_NETLIST=$(VIEW_SOURCE_DIR)/6_final.v \
@@ -120,7 +120,7 @@ $(STAMPS)/views_$(VIEW_VARIANT)_timing.sum: FORCE $(VIEWS_DIR)/source.txt
 # Drop the input drivers, which the model would count into every arc
 $(VIEW_WORK)/sdc/txeq_%.sdc: $(STAMPS)/views_$(VIEW_VARIANT)_timing.sum
 	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $(PROJECT_ROOT)/constraints/txeq_$*.sdc > $@
+	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_DIR)/txeq_$*.sdc > $@
 	! grep -q set_driving_cell $@
 
 VIEW_MODEL_SDCS := $(foreach mode,func shift capture,$(VIEW_WORK)/sdc/txeq_$(mode).sdc)
@@ -135,7 +135,7 @@ $(VIEW_LIBS): $(VIEWS_DIR)/txeq_%.lib: $(STAMPS)/views_$(VIEW_VARIANT)_timing.su
 	  -e '2,$${/^[[:space:]]*\/\*.*\*\/[[:space:]]*$$/d}' $(VIEW_WORK)/txeq_$*.lib > $@.new
 	! grep -q generated-by $@.new
 	python3 $(PROJECT_ROOT)/scripts/check_views.py lib --lib $@.new \
-	  --sdc $(PROJECT_ROOT)/constraints/txeq_$(call view_mode,$*).sdc
+	  --sdc $(SDC_DIR)/txeq_$(call view_mode,$*).sdc
 	mv $@.new $@
 
 # Model check: each model in a wrapper against the flat block's port slacks
