@@ -96,6 +96,10 @@ export HOLD_SLACK_MARGIN = 10
 # routed wires then push below zero are mended on the routed layout.
 export SHIFT_HOLD_SLACK_MARGIN = 10
 
+# Shift-mode setup repair covers the test-mode reset bound, which the
+# functional repair never sees. The margin leaves room for the routed wires.
+export SHIFT_SETUP_SLACK_MARGIN = 20
+
 # Global and detailed route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail.tcl

@@ -17,6 +17,19 @@ near the east end. `make readme-picture VARIANT=r2` makes the picture.
 
 ## Status
 
+Release 3.0, the 1.25 GHz speed grade (800 ps on dsp_clk and dac_clk in
+every mode), is open and not signed off. Flow variant `g125` (`make
+VARIANT=g125 gds`) takes 2.0's RTL at 800 ps with the constraints in
+`constraints/g125`, on 2.0's outline. A trial layout of commit 9cf1651 at
+800 ps gave setup +14.7 ps at SS and hold +8.3 ps at FF in functional mode
+(sign-off slack check only), and missed the one-period test-mode bound from
+apb_presetn to the APB read registers by 27.9 ps in shift and capture. A
+shift-mode setup repair in the clock-tree step (`SHIFT_SETUP_SLACK_MARGIN`)
+raised that bound to +216 ps in the flow's own figures, not yet confirmed by
+a sign-off run. Spare cells, the chain reorder by clock leaf, the 800 ps
+bench copies, the 3.0 views and the release targets' pass-only verdicts are
+not done.
+
 Release 2.0 is a compact derivative of release 1.1. It has the function,
 ports, register map, modes, scan chains and macros of 1.1 on a die of 23,195
 um2, 17.5% under the 28,119.7 um2 of releases 1.0 and 1.1, which meets the
