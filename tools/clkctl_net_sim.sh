@@ -6,6 +6,14 @@ root=$(realpath "$(dirname "$0")/..")
 netlist=${1:?netlist missing}
 workdir=${2:-$root/build/clknet/run}
 mkdir -p "$workdir"
+
+# CLKCTL_NET_BENCH names another bench with the module clkctl_net_tb (the
+# 800 ps copy), relative to the project root
+bench=${CLKCTL_NET_BENCH:-tb/clkctl_net_tb.sv}
+case $bench in
+  /*) ;;
+  *) bench=$root/$bench ;;
+esac
 log=$workdir/clkctl_net.log
 
 # Refuse a missing netlist rather than pass without a run
@@ -16,10 +24,10 @@ if [ ! -s "$netlist" ]; then
 fi
 
 # Run the bench through the netlist runner
-echo "clkctl_net_sim: poppy on $(realpath "$netlist"), log in $log"
+echo "clkctl_net_sim: poppy on $(realpath "$netlist"), bench $bench, log in $log"
 start=$SECONDS
 SIM_THREADS=${SIM_THREADS:-4} bash "$root/tools/netlist_sim.sh" "$workdir" clkctl_net_tb \
-  "$root/tb/clkctl_net_tb.sv" "$netlist" > "$log" 2>&1
+  "$bench" "$netlist" > "$log" 2>&1
 status=$?
 seconds=$((SECONDS - start))
 

@@ -4,20 +4,42 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
 
-# CLKCTL_RTL swaps in another controller source, for checking the bench itself
+# CLKCTL_DESIGN takes the controller and its cells from the files that a
+# design file names (g125/design.json, say) in place of rtl/, CLKCTL_RTL swaps
+# in another controller source, for checking the bench itself, and
+# CLKCTL_BENCH names another bench with the module clkctl_tb (the 800 ps copy)
 build=${CLKTB_BUILD:-$root/build/clktb}
-clkctl_rtl=$(realpath "${CLKCTL_RTL:-rtl/txeq_clkctl.sv}")
 mkdir -p "$build"
+units=(txeq_clkctl txeq_clock_gate txeq_clock_mux txeq_reset_sync txeq_sync)
+if [ -n "${CLKCTL_DESIGN:-}" ]; then
+  echo "clkctl_sim: controller sources from ${CLKCTL_DESIGN}"
+  mapfile -t unit_sources < <(python3 -c '
+import json, os, sys
+files = json.load(open(sys.argv[1]))["files"]
+named = {os.path.basename(path)[:-3]: path for path in files if path.endswith(".sv")}
+missing = [unit for unit in sys.argv[2:] if unit not in named]
+if missing:
+    sys.exit("clkctl_sim: the design file names no " + ", ".join(missing))
+print("\n".join(named[unit] for unit in sys.argv[2:]))' "$CLKCTL_DESIGN" "${units[@]}")
+  if [ ${#unit_sources[@]} -ne ${#units[@]} ]; then
+    echo "clkctl_sim: cannot take the controller sources from ${CLKCTL_DESIGN}"
+    exit 1
+  fi
+else
+  unit_sources=("${units[@]/#/rtl/}")
+  unit_sources=("${unit_sources[@]/%/.sv}")
+fi
+clkctl_rtl=$(realpath "${CLKCTL_RTL:-${unit_sources[0]}}")
+bench=$(realpath "${CLKCTL_BENCH:-tb/clkctl_tb.sv}")
 
-sources=(
-  "$clkctl_rtl"
-  "$root/rtl/txeq_clock_gate.sv"
-  "$root/rtl/txeq_clock_mux.sv"
-  "$root/rtl/txeq_reset_sync.sv"
-  "$root/rtl/txeq_sync.sv"
+sources=("$clkctl_rtl")
+for source in "${unit_sources[@]:1}"; do
+  sources+=("$(realpath "$source")")
+done
+sources+=(
   "$root/model/cells/ICGx2_ASAP7_75t_SL.sv"
   "$root/model/cells/AO22x2_ASAP7_75t_SL.sv"
-  "$root/tb/clkctl_tb.sv"
+  "$bench"
 )
 failed=()
 
@@ -37,6 +59,7 @@ verdict() {
 }
 
 echo "clkctl_sim: controller source ${clkctl_rtl}"
+echo "clkctl_sim: bench ${bench}"
 
 # Build and run in Verilator
 echo "clkctl_sim: verilator build"

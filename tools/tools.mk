@@ -97,17 +97,7 @@ sdc-check:
 	  grep '^check:\|^Warning:\|^worst\|^tns\|^\[WARNING STA\|^\[ERROR' $(SYN_DIR)/sdc/$$mode.log; \
 	  if grep -q '^\[WARNING STA\|^\[ERROR' $(SYN_DIR)/sdc/$$mode.log; then failed="$$failed $$mode"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "g125-synth:
-	@mkdir -p $(G125_SYN_DIR)
-	( $(G125_SYN_CMD); echo $$? > $(G125_SYN_DIR)/synth.rc ) 2>&1 | tee $(G125_SYN_DIR)/synth.log
-	@exit $$(cat $(G125_SYN_DIR)/synth.rc)
-
-sdc-check: failed in$$failed"; exit 1; fi; echo "g125-synth:
-	@mkdir -p $(G125_SYN_DIR)
-	( $(G125_SYN_CMD); echo $$? > $(G125_SYN_DIR)/synth.rc ) 2>&1 | tee $(G125_SYN_DIR)/synth.log
-	@exit $$(cat $(G125_SYN_DIR)/synth.rc)
-
-sdc-check: all modes clean"
+	if [ -n "$$failed" ]; then echo "sdc-check: failed in$$failed"; exit 1; fi; echo "sdc-check: all modes clean"
 
 sim:
 	@mkdir -p $(SIM_DIR)
