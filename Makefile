@@ -95,7 +95,8 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement: global placement, scan stitching, repair and detailed placement
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/scan_stitch.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl \
+  place_hooks.tcl spares.tcl)
 
 $(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb
 	$(call digest,$(PLACE_INPUTS))

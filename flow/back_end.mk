@@ -17,7 +17,7 @@ $(FILL_LAYERS): $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 # Build the clock tree and repair timing on it
 CTS_INPUTS = $(RESULTS)/3_place.odb $(LAYOUT_CONFIG) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,cts_prepare.tcl \
-  cts_repair.tcl eco_shift.tcl route_figures.tcl) \
+  cts_repair.tcl eco_shift.tcl route_figures.tcl scan_reorder.tcl) \
   $(SDC_DIR)/txeq_shift.sdc
 
 $(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb

@@ -60,7 +60,9 @@ export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Release 3.0 places spare cells after the chains are stitched (see
+# flow/spares.tcl for the cluster contents and grid)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_hooks.tcl
 
 # Back end
 # Placement is closed at SS alone. From the clock tree on, the back-end
@@ -99,6 +101,9 @@ export SHIFT_HOLD_SLACK_MARGIN = 10
 # Shift-mode setup repair covers the test-mode reset bound, which the
 # functional repair never sees. The margin leaves room for the routed wires.
 export SHIFT_SETUP_SLACK_MARGIN = 20
+
+# Reorder the scan chains by clock leaf after the tree is built
+export SCAN_REORDER = 1
 
 # Global and detailed route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl

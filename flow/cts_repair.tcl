@@ -457,6 +457,12 @@ puts "cts: clock_trunk rule on $trunk_count nets"
 source $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Reorder the scan chains by clock leaf where the settings ask for it, so
+# that fewer chain links cross between leaves and need hold buffers
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
+
 # Repair setup and hold on the built tree
 estimate_parasitics -placement
 repair_timing_helper
