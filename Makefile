@@ -10,6 +10,10 @@ include tools/tools.mk
 VARIANT ?= base
 SDC_DIR := $(PROJECT_ROOT)/constraints$(if $(filter g125,$(VARIANT)),/g125)
 
+# Release 3.0 runs the controller, idle, reset and scan-shift benches in
+# their 800 ps copies; the earlier variants keep the 888.9 ps benches
+BENCH_SUFFIX := $(if $(filter g125,$(VARIANT)),_800)
+
 include flow/sim_checks.mk
 include flow/power.mk
 
@@ -67,7 +71,7 @@ define digest
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) has new inputs"; fi
 endef
 
-.PHONY: FORCE floorplan place picture readme-picture signoff signoff-1.1 signoff-1.0 early check-floorplan check-size ci clean-layout
+.PHONY: FORCE floorplan place picture readme-picture signoff signoff-2.0 signoff-1.1 signoff-1.0 early check-floorplan check-size ci clean-layout
 
 FORCE:
 
@@ -153,21 +157,79 @@ check-floorplan: $(if $(FLOORPLAN_CHECK_DEF),,$(PLACED_DEF))
 check-size:
 	bash scripts/check_sizes.sh
 
-# Rebuild release 2.0 to GDS, build its hand-off views, and run the whole
+# A released build is signed off only by SIGNOFF PASS. The sign-off returns
+# success for SIGNOFF OPEN too, so the release targets read the verdict, the
+# last line of the run's output, and fail on any other.
+define signoff_pass
+mkdir -p $(PROJECT_ROOT)/build/release && signoff run $(1) -j $(LAYOUT_THREADS) $(2) 2>&1 | tee $(PROJECT_ROOT)/build/release/$(notdir $(1:.toml=.log)) && bash $(PROJECT_ROOT)/scripts/require_pass.sh $(PROJECT_ROOT)/build/release/$(notdir $(1:.toml=.log))
+endef
+
+# Rebuild release 3.0 to GDS, build its hand-off views, and run the whole
 # sign-off and the project's own checks on it. The placed DEF is written
 # first, because the floorplan check's planted fault in the sign-off reads it.
-R2_MAKE = $(MAKE) --no-print-directory VARIANT=r2
+G125_MAKE = $(MAKE) --no-print-directory VARIANT=g125
+G125_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/g125
 
 signoff:
+	$(G125_MAKE) gds
+	$(G125_MAKE) views VIEW_VARIANT=g125
+	$(G125_MAKE) r2-extreme-bench
+	$(G125_MAKE) $(G125_RESULTS)/3_place.def
+	@failed=""; \
+	signoff run signoff/txeq_g125.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory g125-check || failed="$$failed g125-check"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# The project's own checks on the release 3.0 layout, with the 800 ps benches
+G125_CHECKS = VARIANT=g125 FINAL_RESULTS=$(G125_RESULTS) SIM_CHECK_DEF=$(G125_RESULTS)/6_final.def \
+  FLOORPLAN_CHECK_DEF=$(G125_RESULTS)/6_final.def FLOW_OUTLINE=$(LAYOUT_DIR)/outline_g125.mk \
+  SCAN_CHAIN_REPORT=$(LAYOUT_DIR)/reports/scan_chains_g125.txt CLKCTL_NET_FINAL=$(G125_RESULTS)/6_final.v \
+  SYN_DIR=$(G125_SYN_DIR) POWER_WORKLOAD_BENCH=build/eco/src/tb/txeq_tb.sv RTL_ROOT=$(PROJECT_ROOT) \
+  RTL_DESIGN=$(G125_DESIGN)
+
+.PHONY: g125-check g125-modes signoff-2.0 spare-list
+
+# Insertion and skew in every mode, measured again on the routed layout
+g125-modes:
+	rm -f $(LAYOUT_DIR)/stamps/g125/modes.pass
+	$(G125_MAKE) $(LAYOUT_DIR)/stamps/g125/modes.pass
+
+# The spare cells of the routed layout, each with its place
+SPARE_LIST := $(PROJECT_ROOT)/build/g125/spares.csv
+
+spare-list:
+	python3 scripts/spare_list.py --def $(G125_RESULTS)/6_final.def --out $(SPARE_LIST)
+
+g125-check:
+	@failed=""; \
+	$(MAKE) --no-print-directory g125-modes || failed="$$failed insertion-and-skew"; \
+	for target in check-floorplan check-layout check-density idle-ratio clkctl-net-sim scan-sim reset-x-sim; do \
+	  $(MAKE) --no-print-directory $$target $(G125_CHECKS) || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory clkctl-sim VARIANT=g125 || failed="$$failed controller-simulation"; \
+	bash tests/unit/clip_pair/run.sh || failed="$$failed clip-and-recheck-pair"; \
+	$(MAKE) --no-print-directory spare-list || failed="$$failed spare-list"; \
+	if [ -n "$$failed" ]; then echo "g125-check: failed:$$failed"; exit 1; fi; \
+	echo "g125-check: every project check passed on the release 3.0 layout"
+
+# Release 2.0: rebuild it to GDS, build its views into build/views-2.0, and
+# run its whole sign-off and the project's own checks on it. Only SIGNOFF
+# PASS passes. The committed 2.0 views name a102f4c, the last commit that
+# changed their layout's inputs.
+R2_MAKE = $(MAKE) --no-print-directory VARIANT=r2
+RELEASE_2_0_VIEWS = VIEW_VARIANT=r2 VIEWS_DIR=$(PROJECT_ROOT)/build/views-2.0 VIEW_SOURCE=a102f4c
+
+signoff-2.0:
 	$(R2_MAKE) gds
-	$(R2_MAKE) views VIEW_VARIANT=r2
+	$(R2_MAKE) views $(RELEASE_2_0_VIEWS)
 	$(R2_MAKE) r2-extreme-bench
 	$(R2_MAKE) $(LAYOUT_DIR)/results/asap7/txeq/r2/3_place.def
 	@failed=""; \
-	signoff run signoff/txeq_r2.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \
+	{ $(call signoff_pass,signoff/txeq_r2.toml,--record); } || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory r2-check || failed="$$failed r2-check"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "signoff-2.0: failed:$$failed"; exit 1; fi; \
+	echo "signoff-2.0: every step passed"
 
 # The project's own checks on the release 2.0 layout
 R2_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/r2
@@ -204,7 +266,7 @@ RELEASE_1_1_VIEWS = VIEW_VARIANT=eco VIEWS_DIR=$(PROJECT_ROOT)/build/views-1.1 V
 signoff-1.1: gds eco $(PLACED_DEF)
 	$(MAKE) --no-print-directory views $(RELEASE_1_1_VIEWS)
 	@failed=""; \
-	signoff run signoff/txeq_eco.toml -j $(LAYOUT_THREADS) || failed="$$failed sign-off"; \
+	{ $(call signoff_pass,signoff/txeq_eco.toml); } || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory eco-check || failed="$$failed eco-check"; \
 	if [ -n "$$failed" ]; then echo "signoff-1.1: failed:$$failed"; exit 1; fi; \
 	echo "signoff-1.1: every step passed"
@@ -219,7 +281,7 @@ RELEASE_1_0_VIEWS = VIEW_VARIANT=base VIEWS_DIR=$(PROJECT_ROOT)/build/views-1.0 
 signoff-1.0: gds $(PLACED_DEF)
 	$(MAKE) --no-print-directory views $(RELEASE_1_0_VIEWS)
 	@failed=""; \
-	signoff run signoff/txeq.toml -j $(LAYOUT_THREADS) || failed="$$failed sign-off"; \
+	{ $(call signoff_pass,signoff/txeq.toml); } || failed="$$failed sign-off"; \
 	for target in check-floorplan check-layout check-density idle-ratio clkctl-net-sim; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -242,3 +304,12 @@ clean-layout:
 -include flow/views.mk
 -include flow/r2.mk
 -include flow/g125.mk
+
+# The controller bench on the RTL. Release 3.0 takes the controller from its
+# design file, in the patched copy made first from rtl/, and runs the 800 ps
+# copy of the bench.
+.PHONY: clkctl-sim
+
+clkctl-sim: $(if $(filter g125,$(VARIANT)),$(ECO_DESIGN))
+	$(if $(filter g125,$(VARIANT)),CLKCTL_DESIGN=$(G125_DESIGN) CLKCTL_BENCH=tb/clkctl_tb_800.sv \
+	  CLKTB_BUILD=$(PROJECT_ROOT)/build/clktb_800) bash tools/clkctl_sim.sh

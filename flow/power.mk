@@ -13,7 +13,10 @@ POWER_CORNER ?= TT
 # The workload run, which a muted bench can replace to see the check fail
 POWER_WORKLOAD_BENCH ?= tb/txeq_tb.sv
 POWER_WORKLOAD_TOP ?= txeq_tb
-POWER_WORKLOAD_ARGS ?= +test=workload
+POWER_WORKLOAD_ARGS ?= +test=workload$(if $(filter g125,$(VARIANT)), +period_ns=0.8)
+
+# The idle bench of the variant's clock period
+IDLE_BENCH ?= tb/idle_tb$(BENCH_SUFFIX).sv
 
 POWER_SIM = SIM_THREADS=$(SIM_THREADS) bash $(TOOLS_DIR)/power_sim.sh
 
@@ -26,7 +29,7 @@ idle-ratio:
 	  --sdc $(SDC_DIR)/txeq_func.sdc --work $(POWER_DIR)/$(POWER_CORNER) --corner $(POWER_CORNER) \
 	  --simulate "$(POWER_SIM)" --analyze "$(PNR_CMD)" --power-script scripts/power.tcl \
 	  --workload-bench $(POWER_WORKLOAD_BENCH) --workload-top $(POWER_WORKLOAD_TOP) \
-	  --workload-args "$(POWER_WORKLOAD_ARGS)" --idle-bench tb/idle_tb.sv --idle-top idle_tb
+	  --workload-args "$(POWER_WORKLOAD_ARGS)" --idle-bench $(IDLE_BENCH) --idle-top idle_tb
 
 # Utilization, aspect ratio and SLVT share of the final layout
 check-layout:

@@ -6,6 +6,10 @@ SIM_CHECK_NETLIST ?= $(SIM_CHECK_DEF:.def=.v)
 SCAN_CHAIN_REPORT ?= $(PROJECT_ROOT)/build/flow/reports/scan_chains.txt
 NETLIST_SIM = SIM_THREADS=$(SIM_THREADS) bash $(TOOLS_DIR)/netlist_sim.sh
 
+# The scan-shift and reset benches of the variant's clock period
+SCAN_SIM_BENCH ?= tb/scan_shift_tb$(BENCH_SUFFIX).sv
+RESET_X_BENCH ?= tb/reset_x_tb$(BENCH_SUFFIX).sv
+
 # SCAN_BREAK=cut or skip breaks chain SCAN_BREAK_CHAIN in a copy of the
 # netlist, to see the check fail
 SCAN_BREAK ?=
@@ -16,7 +20,7 @@ SCAN_BREAK_CHAIN ?= 0
 scan-sim: $(SIM_CHECK_DEF)
 	python3 $(PROJECT_ROOT)/scripts/scan_shift.py --netlist $(SIM_CHECK_NETLIST) --report $(SCAN_CHAIN_REPORT) \
 	  --work $(SIM_CHECK_DIR)/shift$(if $(SCAN_BREAK),_$(SCAN_BREAK)) --simulate "$(NETLIST_SIM)" \
-	  $(if $(SCAN_BREAK),--break $(SCAN_BREAK) --break-chain $(SCAN_BREAK_CHAIN))
+	  --bench $(SCAN_SIM_BENCH) $(if $(SCAN_BREAK),--break $(SCAN_BREAK) --break-chain $(SCAN_BREAK_CHAIN))
 
 # Run the RTL and the netlist, and fail if either run failed
 reset-x-sim: $(SIM_CHECK_DEF)
@@ -26,7 +30,7 @@ reset-x-sim: $(SIM_CHECK_DEF)
 	  log=$(SIM_CHECK_DIR)/reset_$$name.log; \
 	  echo "reset-x-sim: $$name, log in $$log"; \
 	  mkdir -p $(SIM_CHECK_DIR); \
-	  $(NETLIST_SIM) $(SIM_CHECK_DIR)/reset_$$name reset_x_tb $(PROJECT_ROOT)/tb/reset_x_tb.sv $$source > $$log 2>&1; \
+	  $(NETLIST_SIM) $(SIM_CHECK_DIR)/reset_$$name reset_x_tb $(PROJECT_ROOT)/$(RESET_X_BENCH) $$source > $$log 2>&1; \
 	  status=$$?; \
 	  grep '^reset_x: \(unknown\|scan_out\|dac_i/dac_q\|dac_valid never\|DSP_READY never\|APB\)\|BENCH' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then failed="$$failed $$name"; fi; \
@@ -38,7 +42,8 @@ reset-x-sim: $(SIM_CHECK_DEF)
 # routed one unless CLKCTL_NET_FINAL names another
 CLKCTL_NET_DIR ?= $(PROJECT_ROOT)/build/clknet
 CLKCTL_NET_FINAL ?= $(PROJECT_ROOT)/build/flow/results/asap7/txeq/base/6_final.v
-CLKCTL_NET_SIM = SIM_THREADS=$(SIM_THREADS) bash $(TOOLS_DIR)/clkctl_net_sim.sh
+CLKCTL_NET_BENCH ?= tb/clkctl_net_tb$(BENCH_SUFFIX).sv
+CLKCTL_NET_SIM = SIM_THREADS=$(SIM_THREADS) CLKCTL_NET_BENCH=$(CLKCTL_NET_BENCH) bash $(TOOLS_DIR)/clkctl_net_sim.sh
 
 .PHONY: clkctl-net-sim
 

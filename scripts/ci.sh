@@ -48,16 +48,24 @@ step r2_extreme make -s extreme-sim
 step r2_lockstep env LOCKSTEP_BUILD=$PWD/build/ci/lockstep sh tests/unit/lockstep/run.sh
 step r2_fft_units env UNIT_RTL=r2/rtl UNIT_EXTREME=1 FFT_BUILD=$PWD/build/ci/fft_r2 sh tests/unit/fft/run.sh
 step r2_dp_units env UNIT_RTL=r2/rtl UNIT_EXTREME=1 DP_BUILD=$PWD/build/ci/dp_r2 bash tests/unit/dp/run.sh verilator
-step place make -s place VARIANT=r2
-step equiv make -s r2-equiv
-step early verdict_ok build/ci/early.signoff.log make -s early VARIANT=r2
-step floorplan make -s check-floorplan VARIANT=r2
-step scan_sim make -s scan-sim VARIANT=r2 SIM_CHECK_DEF=$PWD/build/flow/results/asap7/txeq/r2/3_place.def \
-  SCAN_CHAIN_REPORT=$PWD/build/flow/reports/scan_chains_r2.txt
-step reset_x_sim make -s reset-x-sim VARIANT=r2 SIM_CHECK_DEF=$PWD/build/flow/results/asap7/txeq/r2/3_place.def \
-  RTL_ROOT=$PWD RTL_DESIGN=r2/design.json
-step clkctl_net_sim make -s clkctl-net-sim VARIANT=r2 SYN_DIR=$PWD/build/r2/syn \
-  CLKCTL_NET_FINAL=$PWD/build/flow/results/asap7/txeq/r2/3_place.v
+step g125_bench verdict_ok build/ci/g125_bench.signoff.log signoff run signoff/txeq_g125.toml --only design,bench,coverage --out build/ci/signoff-g125-bench
+step clip_pair env CLIP_PAIR_BUILD=$PWD/build/ci/clip_pair bash tests/unit/clip_pair/run.sh
+step clkctl_sim_800 make -s clkctl-sim VARIANT=g125
+step require_pass bash tests/unit/require_pass/run.sh
+
+# Release 3.0 through placement
+G125=$PWD/build/flow/results/asap7/txeq/g125
+step place make -s place VARIANT=g125
+step equiv make -s g125-equiv
+step early verdict_ok build/ci/early.signoff.log make -s early VARIANT=g125
+step floorplan make -s check-floorplan VARIANT=g125
+step spares python3 scripts/spare_list.py --def $G125/3_place.def --netlist $G125/3_place.v
+step scan_sim make -s scan-sim VARIANT=g125 SIM_CHECK_DEF=$G125/3_place.def \
+  SCAN_CHAIN_REPORT=$PWD/build/flow/reports/scan_chains_g125.txt
+step reset_x_sim make -s reset-x-sim VARIANT=g125 SIM_CHECK_DEF=$G125/3_place.def \
+  RTL_ROOT=$PWD RTL_DESIGN=g125/design.json
+step clkctl_net_sim make -s clkctl-net-sim VARIANT=g125 SYN_DIR=$PWD/build/g125/syn \
+  CLKCTL_NET_FINAL=$G125/3_place.v
 
 if [ $failed -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

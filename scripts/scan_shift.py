@@ -148,6 +148,8 @@ def main():
     parser.add_argument("--break", dest="broken", choices=["cut", "skip"],
                         help="break a chain in a copy of the netlist first")
     parser.add_argument("--break-chain", type=int, default=0)
+    parser.add_argument("--bench", default="tb/scan_shift_tb.sv",
+                        help="bench with the module scan_shift_tb, relative to the project root")
     args = parser.parse_args()
     if args.margin < MIN_WINDOW:
         sys.exit(f"scan_shift: the margin must be at least {MIN_WINDOW}")
@@ -185,11 +187,11 @@ def main():
     print(f"scan_shift: {cycles} shift cycles, longest chain {longest}")
 
     # Shift in the simulator
-    arguments = [str(work / "sim"), "scan_shift_tb", str(ROOT / "tb/scan_shift_tb.sv"), str(netlist_path),
+    arguments = [str(work / "sim"), "scan_shift_tb", str(ROOT / args.bench), str(netlist_path),
                  f"+pattern={pattern_path}", f"+capture={capture_path}", f"+cycles={cycles}"]
     command = args.simulate + " " + " ".join(shlex.quote(argument) for argument in arguments)
     log_path = work / "sim.log"
-    print(f"scan_shift: simulating, log in {log_path}")
+    print(f"scan_shift: simulating {args.bench}, log in {log_path}")
     with open(log_path, "w") as log:
         status = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT).returncode
     if status != 0 or not capture_path.exists():

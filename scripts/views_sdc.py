@@ -8,7 +8,8 @@ from pathlib import Path
 
 MEAN_ARRIVAL = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]\s*$")
 DELAY = re.compile(r"^(\s*)set_(input|output)_delay\s+\{\*\}\$(\w+)\s+(.*)$")
-BOUND = re.compile(r"(?<!\S)-(max|min)\s+(-?[0-9.]+)(?!\S)")
+BOUND = re.compile(r"(?<!\S)-(max|min)\s+(\$\w+|-?[0-9.]+)(?!\S)")
+NUMBER = re.compile(r"^\s*set\s+(\w+)\s+(-?[0-9.]+)\s*$")
 
 
 def fail(message):
@@ -49,10 +50,13 @@ def arrival_comment(clock, pin, early, late, directions):
 
 
 # Rewrite one paragraph, or return None where nothing of it is left
-def rewrite(paragraph, budgets, arrivals):
+def rewrite(paragraph, budgets, arrivals, numbers):
     lines = []
     sourced = False
     for line in paragraph:
+        found = NUMBER.match(line)
+        if found:
+            numbers[found.group(1)] = float(found.group(2))
         if re.match(r"^\s*source\b", line):
             sourced = True
             continue
@@ -88,6 +92,11 @@ def rewrite(paragraph, budgets, arrivals):
         if len(bounds) != 1:
             fail(f"a budget needs exactly one -max or -min value: {line.strip()}")
         bound, value = bounds[0]
+        if value.startswith("$"):
+            # A budget held in a plain number set earlier in the file
+            if value[1:] not in numbers:
+                fail(f"{value} is not set to a number before: {line.strip()}")
+            value = numbers[value[1:]]
         if variable not in commented:
             written.extend(indent + text for text in arrival_comment(clock, pin, early, late, directions[variable]))
             commented.add(variable)
@@ -117,11 +126,12 @@ def main():
     if len(title) != 1 or not title[0].startswith("#"):
         fail(f"{args.sdc} does not begin with a title line")
     budgets = {}
+    numbers = {}
     origin = Path(args.sdc)
     kept = [title + [f"# Written by make views from {origin.parent.name}/{origin.name} and the routed layout, "
                      f"source commit {args.source}"]]
     for paragraph in paragraphs[1:]:
-        written = rewrite(paragraph, budgets, arrivals)
+        written = rewrite(paragraph, budgets, arrivals, numbers)
         if written is not None:
             kept.append(written)
 

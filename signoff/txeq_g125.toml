@@ -13,6 +13,12 @@ gds = "build/flow/results/asap7/txeq/g125/6_final.gds"
 # 67 that a trial without the keep policy still joins stay, as the record of
 # the release 2.0 levers lists.
 
+# The frozen outline is release 2.0's: 192.618 x 120.420 um, 23,195.06 um2,
+# with the pins where 2.0 has them. The limits hold the bar of 25,500 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 23196
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["model/macros/fakeregfile_64x64.sv"]
@@ -220,7 +226,7 @@ needs = ["build/flow/results/asap7/txeq/g125/6_final.v", "build/g125/syn/txeq.v"
 
 [[fault]]
 patch = "tests/cases/faults/gate_opens_with_mux_switch.patch"
-command = "bash tools/clkctl_sim.sh"
+command = "make clkctl-sim VARIANT=g125"
 says = "clkctl_sim: failed runs"
 
 # Floorplan and layout figures
@@ -252,6 +258,7 @@ needs = ["build/flow/results/asap7/txeq/g125/6_final.gds"]
 name = "unit_gates_held_open"
 build = "python3 tests/cases/faults/rewire.py build/flow/results/asap7/txeq/g125/6_final.v u_clkctl.u_gate_aon.u_icg/ENA u_clkctl.u_gate_blk.u_icg/ENA u_clkctl.u_gate_fft.u_icg/ENA u_clkctl.u_gate_eq.u_icg/ENA u_clkctl.u_gate_ifft.u_icg/ENA u_clkctl.u_gate_rbuf.u_icg/ENA u_clkctl.u_gate_clip.u_icg/ENA"
 command = "make idle-ratio VARIANT=g125 FINAL_RESULTS=build/flow/results/asap7/txeq/g125 POWER_WORKLOAD_BENCH=build/eco/src/tb/txeq_tb.sv SIM_THREADS=1 PNR_THREADS=1"
+# VARIANT=g125 runs the idle bench's 800 ps copy and the workload at +period_ns=0.8
 says = "idle_ratio: FAIL: idle ratio"
 needs = ["build/flow/results/asap7/txeq/g125/6_final.v", "build/flow/results/asap7/txeq/g125/6_final.spef", "build/eco/src/tb/txeq_tb.sv"]
 release = true
@@ -267,3 +274,10 @@ patch = "tests/cases/faults/eighth_turn_scale.patch"
 command = "sh tests/unit/lockstep/run.sh"
 says = "-- fft N=64 lockstep: FAILED"
 needs = ["build/eco/src/rtl/txeq_fft.sv", "build/eco/src/rtl/txeq_ifft.sv"]
+
+# Clip and recheck as one unit against release 2.0's pair: a multiplier
+# pushed one block late must fail it
+[[fault]]
+patch = "tests/cases/faults/lambda_one_block_late.patch"
+command = "CLIP_PAIR_POINTS=64 bash tests/unit/clip_pair/run.sh verilator"
+says = "clip_pair: FAIL"

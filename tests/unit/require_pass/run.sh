@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# The pass-only gate of the release targets on written sign-off outputs:
+# it passes SIGNOFF PASS alone and fails on every other ending
+set -uo pipefail
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+failed=0
+
+# expect NAME STATUS LINES...: write the lines as a log and check the exit status
+expect() {
+  local name=$1 want=$2
+  shift 2
+  printf '%s\n' "$@" > "$work/$name.log"
+  bash "$root/scripts/require_pass.sh" "$work/$name.log" > "$work/$name.out" 2>&1
+  local got=$?
+  if { [ "$want" = pass ] && [ $got -eq 0 ]; } || { [ "$want" = fail ] && [ $got -ne 0 ]; }; then
+    echo "require_pass test: $name gives $want as it should"
+  else
+    echo "require_pass test: $name should $want, exit $got: $(cat "$work/$name.out")"
+    failed=$((failed + 1))
+  fi
+}
+
+expect pass pass "timing: ok" "SIGNOFF PASS"
+expect pass_blank_end pass "SIGNOFF PASS" "" "  "
+expect open fail "goals: die_area_um2 pending" "SIGNOFF OPEN"
+expect partial fail "SIGNOFF PARTIAL"
+expect fail fail "SIGNOFF FAIL"
+expect error fail "SIGNOFF ERROR"
+expect pass_then_open fail "SIGNOFF PASS" "SIGNOFF OPEN"
+expect trailing_text fail "SIGNOFF PASS (earlier run)"
+expect empty fail ""
+: > "$work/missing.log"; rm -f "$work/missing.log"
+if bash "$root/scripts/require_pass.sh" "$work/missing.log" > /dev/null 2>&1; then
+  echo "require_pass test: a missing log passed"
+  failed=$((failed + 1))
+else
+  echo "require_pass test: a missing log fails as it should"
+fi
+
+if [ $failed -ne 0 ]; then
+  echo "require_pass test: $failed cases wrong"
+  exit 1
+fi
+echo "require_pass test: PASS"
