@@ -153,6 +153,23 @@ early: $(PLACED_DEF)
 check-floorplan: $(if $(FLOORPLAN_CHECK_DEF),,$(PLACED_DEF))
 	python3 scripts/check_floorplan.py --def $(or $(FLOORPLAN_CHECK_DEF),$(PLACED_DEF)) --config $(LAYOUT_CONFIG)
 
+# Slack by mode on the placed layout, with the mode's constraints and ideal
+# clocks as placement sees them, by unit and path class within 150 ps
+PLACE_SLACK_DIR = $(LAYOUT_DIR)/reports/place_slack$(PICTURE_SUFFIX)
+
+.PHONY: place-slack
+
+place-slack: $(RESULTS)/3_place.odb
+	@mkdir -p $(PLACE_SLACK_DIR)
+	for mode in func shift capture; do \
+	  $(LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/place_modes.tcl RUN_LOG_NAME_STEM=3_modes_$$mode \
+	    LAYOUT_DB=$(RESULTS)/3_place.odb MODE_SDC_FILE=$(SDC_DIR)/txeq_$$mode.sdc LAYOUT_MODE=$$mode \
+	    PLACE_SLACK_MARGIN=150 PLACE_PATHS=$(PLACE_SLACK_DIR)/$$mode.tsv > $(PLACE_SLACK_DIR)/$$mode.log 2>&1 \
+	    || { tail -20 $(PLACE_SLACK_DIR)/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/slack_by_unit.py $(foreach mode,func shift capture,$(PLACE_SLACK_DIR)/$(mode).tsv) \
+	  | tee $(PLACE_SLACK_DIR)/summary.txt
+
 # Refuse FFT sizes other than 64 and 128 at elaboration
 check-size:
 	bash scripts/check_sizes.sh

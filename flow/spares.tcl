@@ -169,7 +169,7 @@ for {set row 0} {$row < $rows} {incr row} {
     # Make the tie cell and the spares, every input on the tie and every
     # clock pin on the clock of the flops around
     set tie [odb::dbInst_create $block [$db findMaster $tie_master] ${name}_tie]
-    set tie_net [odb::dbNet_create $block ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_zero]
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $tie_net
