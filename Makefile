@@ -136,7 +136,7 @@ picture: $(PICTURE)
 
 # Small picture for the README, scaled down from the routed picture with
 # ImageMagick (Debian package imagemagick)
-README_PICTURE := $(PROJECT_ROOT)/doc/images/txeq_routed.png
+README_PICTURE := $(PROJECT_ROOT)/doc/images/txeq_routed$(PICTURE_SUFFIX).png
 
 readme-picture: gds
 	@mkdir -p $(dir $(README_PICTURE))
@@ -192,6 +192,7 @@ signoff:
 	$(G125_MAKE) views VIEW_VARIANT=g125
 	$(G125_MAKE) r2-extreme-bench
 	$(G125_MAKE) $(G125_RESULTS)/3_place.def
+	$(G125_MAKE) spare-list
 	@failed=""; \
 	signoff run signoff/txeq_g125.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory g125-check || failed="$$failed g125-check"; \
@@ -205,18 +206,26 @@ G125_CHECKS = VARIANT=g125 FINAL_RESULTS=$(G125_RESULTS) SIM_CHECK_DEF=$(G125_RE
   SYN_DIR=$(G125_SYN_DIR) POWER_WORKLOAD_BENCH=build/eco/src/tb/txeq_tb.sv RTL_ROOT=$(PROJECT_ROOT) \
   RTL_DESIGN=$(G125_DESIGN)
 
-.PHONY: g125-check g125-modes signoff-2.0 spare-list
+.PHONY: g125-check g125-modes signoff-2.0 spare-list update-spares
 
 # Insertion and skew in every mode, measured again on the routed layout
 g125-modes:
 	rm -f $(LAYOUT_DIR)/stamps/g125/modes.pass
 	$(G125_MAKE) $(LAYOUT_DIR)/stamps/g125/modes.pass
 
-# The spare cells of the routed layout, each with its place
+# The spare cells of the routed layout, each with its place, checked (ties,
+# open outputs, clocks, chains) and compared with the committed list, whose
+# every spare must still be there. make update-spares commits a new list.
 SPARE_LIST := $(PROJECT_ROOT)/build/g125/spares.csv
+COMMITTED_SPARES := $(PROJECT_ROOT)/views/txeq_spares.csv
 
 spare-list:
-	python3 scripts/spare_list.py --def $(G125_RESULTS)/6_final.def --out $(SPARE_LIST)
+	@mkdir -p $(dir $(SPARE_LIST))
+	python3 scripts/spare_list.py --def $(G125_RESULTS)/6_final.def --netlist $(G125_RESULTS)/6_final.v \
+	  $(if $(wildcard $(COMMITTED_SPARES)),--reference $(COMMITTED_SPARES)) --out $(SPARE_LIST)
+
+update-spares: spare-list
+	cp $(SPARE_LIST) $(COMMITTED_SPARES)
 
 g125-check:
 	@failed=""; \

@@ -67,9 +67,10 @@ top = "txeq_tb"
 files = ["build/r2/extreme_tb.sv"]
 plusargs = ["+test=workload +case=extreme_rchk +period_ns=0.8", "+test=workload +case=extreme_tap_top +period_ns=0.8", "+test=workload +case=extreme_tap_bottom +period_ns=0.8", "+test=workload +case=extreme_tap_mixed +period_ns=0.8"]
 
-# The workload run of the main bench gives the activity for power
+# The workload run of the main bench, at 800 ps as every run of 3.0, gives
+# the activity for power
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.8"
 
 # Scan inserted in layout
 [[inserted]]
@@ -189,6 +190,12 @@ built = "build/views/*.lib"
 committed = "views/model_check.txt"
 built = "build/views/model_check.txt"
 
+# The committed spare list, equal to the one that make spare-list writes
+# from the routed layout
+[[rebuilt]]
+committed = "views/txeq_spares.csv"
+built = "build/g125/spares.csv"
+
 # Own checks, each seen to fail on a planted fault
 # Each fault runs its check on one of the sign-off's cores, so the simulations
 # are given one thread.
@@ -281,3 +288,11 @@ needs = ["build/eco/src/rtl/txeq_fft.sv", "build/eco/src/rtl/txeq_ifft.sv"]
 patch = "tests/cases/faults/lambda_one_block_late.patch"
 command = "CLIP_PAIR_POINTS=64 bash tests/unit/clip_pair/run.sh verilator"
 says = "clip_pair: FAIL"
+
+# Spare cells: a spare missing from the routed layout must fail the list
+[[fault]]
+name = "spare_gate_removed"
+build = "sed -i '/^ *- spare_3_5_nand2_0 NAND2x1/d' build/flow/results/asap7/txeq/g125/6_final.def"
+command = "make spare-list VARIANT=g125"
+says = "spare_list: FAIL spare_3_5 lacks spare_3_5_nand2_0"
+needs = ["build/flow/results/asap7/txeq/g125/6_final.def", "build/flow/results/asap7/txeq/g125/6_final.v", "views/txeq_spares.csv"]

@@ -183,16 +183,16 @@ reason = "The acknowledges of the slip requests, back from pclk to dac_clk. Each
 
 # Committed hand-off views, equal to the ones that make views builds
 [[rebuilt]]
-committed = "views/txeq.lef"
-built = "build/views/txeq.lef"
+committed = "views/release-2.0/txeq.lef"
+built = "build/views-2.0/txeq.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "views/release-2.0/*.lib"
+built = "build/views-2.0/*.lib"
 
 [[rebuilt]]
-committed = "views/model_check.txt"
-built = "build/views/model_check.txt"
+committed = "views/release-2.0/model_check.txt"
+built = "build/views-2.0/model_check.txt"
 
 # Own checks, each seen to fail on a planted fault
 # Each fault runs its check on one of the sign-off's cores, so the simulations

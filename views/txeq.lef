@@ -1,4 +1,4 @@
-# make views with flow/views_abstract.tcl, source commit a102f4c
+# make views with flow/views_abstract.tcl, source commit a179d7a
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
