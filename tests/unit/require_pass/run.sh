@@ -22,14 +22,19 @@ expect() {
   fi
 }
 
-expect pass pass "timing: ok" "SIGNOFF PASS"
-expect pass_blank_end pass "SIGNOFF PASS" "" "  "
-expect open fail "goals: die_area_um2 pending" "SIGNOFF OPEN"
-expect partial fail "SIGNOFF PARTIAL"
-expect fail fail "SIGNOFF FAIL"
-expect error fail "SIGNOFF ERROR"
-expect pass_then_open fail "SIGNOFF PASS" "SIGNOFF OPEN"
-expect trailing_text fail "SIGNOFF PASS (earlier run)"
+# The verdict lines as the sign-off writes them
+expect pass pass "PASS  goals        4 of 4 items passed, 0 s" \
+  "SIGNOFF PASS txeq_r2: 29 passed; not applicable: lock, frozen, antenna, levels, record"
+expect pass_bare pass "SIGNOFF PASS"
+expect pass_blank_end pass "SIGNOFF PASS txeq: 31 passed" "" "  "
+expect open fail "FAIL  goals        3 of 4 items passed, 0 s" \
+  "SIGNOFF OPEN txeq_r2 (not signed off): 28 passed; open: goals"
+expect partial fail "SIGNOFF PARTIAL txeq_r2 (not signed off): 2 passed; not run: lock, design"
+expect fail fail "SIGNOFF FAIL txeq_r2 (not signed off): 28 passed; failed: power"
+expect error fail "SIGNOFF ERROR txeq_r2: the configuration cannot be read"
+expect pass_then_open fail "SIGNOFF PASS txeq_r2: 29 passed" "SIGNOFF OPEN txeq_r2 (not signed off): 28 passed"
+expect pass_in_middle fail "SIGNOFF PASS txeq_r2: 29 passed" "make: *** [Makefile:1: signoff] Error 1"
+expect passing_word fail "SIGNOFF PASSING txeq_r2"
 expect empty fail ""
 : > "$work/missing.log"; rm -f "$work/missing.log"
 if bash "$root/scripts/require_pass.sh" "$work/missing.log" > /dev/null 2>&1; then
