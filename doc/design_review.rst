@@ -10,7 +10,9 @@ commit 424540f at 64 points, and of run 06 for DR-5, DR-6, DR-7, DR-9 and
 R2-1. DR-10 to DR-15 are findings on the plan of release 1.1, the DAC FIFO
 slip status, and their states are those of run 08. DR-16 to DR-20 are
 findings on the plan of release 2.0, the compact derivative, and their
-states are those of runs 13 to 15. Bench runs go through ``signoff run --only design,bench``, the
+states are those of runs 13 to 15. DR-21 to DR-25 are findings on the plan of
+release 3.0, the 1.25 GHz speed grade, and their states are those of runs 17
+and 18. Bench runs go through ``signoff run --only design,bench``, the
 controller simulation through ``tools/clkctl_sim.sh`` and ``make
 clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
 ``make check-layout``.
@@ -279,3 +281,85 @@ clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
      - ``make signoff-1.1`` after 2.0's views land
      - passes: SIGNOFF PASS for 1.1 with its rebuilt check, in a clean clone
        (run 15)
+   * - DR-21
+     - Release 3.0. With the chains stitched only after the clock tree, the
+       placed design has no chain, so CI's floorplan check and scan shift on
+       the placed DEF fail on every landing.
+     - major
+     - The chains are still stitched by location after global placement.
+       After the tree, the flops of each chain are reordered by clock leaf,
+       each chain keeping its members, domain and length
+       (``flow/scan_reorder.tcl``), and the chain checks run again on the
+       final DEF.
+     - CI's floorplan check, spare list and scan shift on the placed g125
+       DEF; ``make g125-check`` (floorplan and scan shift on the routed
+       netlist); hold buffers counted by cause with
+       ``scripts/hold_causes.py``
+     - passes: CI steps on the placed design, and 16 of 16 chains shift on
+       the routed netlist (run 18). Hold buffers fell from 1,719 before the
+       reorder to 1,017 after it, and scan-link buffers from 873 to 174
+       (2.0: 783 of 1,653) (run 17)
+   * - DR-22
+     - Release 3.0. The locked pending row ``*`` lets ``signoff/pending``
+       list any item, so a row for ``txeq_r2`` would let ``make
+       signoff-2.0`` end SIGNOFF OPEN, which returns success, and hide a
+       regression of 2.0 that a shared script caused.
+     - major
+     - ``signoff/pending`` holds rows of ``txeq_g125`` only. ``make
+       signoff-2.0``, ``make signoff-1.1`` and ``make signoff-1.0`` pass the
+       sign-off's output through ``scripts/require_pass.sh``, which fails on
+       any verdict but SIGNOFF PASS.
+     - ``tests/unit/require_pass`` (every verdict, in CI); each release target
+       once with a planted pending row of its configuration
+     - passes: ``tests/unit/require_pass`` in CI. With a planted pending row
+       and a planted die goal of its configuration, ``make signoff-2.0``,
+       ``make signoff-1.1`` and ``make signoff-1.0`` each ended SIGNOFF OPEN,
+       which the sign-off returns as success, and each target failed; without
+       them each passed in a fresh clone (run 18). The gate also failed a
+       target whose sign-off had been cut off, on a last line that was no
+       verdict
+   * - DR-23
+     - Release 3.0. The threshold-schedule margin was defined wrongly, and a
+       lockstep of u_rchk alone against 2.0's delayed outputs would mismatch
+       on a correct design or, with the block start delayed too, hide a late
+       push of the multiplier.
+     - major
+     - The margin is 2H less the cycles from the threshold take at u_clip's
+       input to the push of lambda, stated for 2.0 and 3.0. u_clip and u_rchk
+       run as one unit against 2.0's pair (``tests/unit/clip_pair``): the
+       data output delayed by the added depth, the threshold taken at each
+       block start compared block by block, undelayed, with back-to-back
+       blocks and a moving multiplier.
+     - the pair bench at 64 and 128 points in both simulators, in CI and in
+       ``make g125-check``; the planted fault
+       ``lambda_one_block_late.patch`` among the sign-off's faults
+     - passes: 0 differences over 300,000 cycles per run; the margin is 15
+       cycles at H = 32 and 47 at H = 64, equal in 2.0 and 3.0, since 3.0
+       adds no stage; the planted fault fails the bench (run 17, and the
+       faults check of run 18)
+   * - DR-24
+     - Release 3.0. The draft limits left out the die-area goal and put the
+       25,500 um2 bar only in the project's configuration, so no locked limit
+       bounded 3.0's die.
+     - major
+     - The locked limits hold ``die_area_um2`` at most 25,500 as a goal, and
+       ``signoff/txeq_g125.toml`` adds the frozen outline's 23,196 um2.
+     - the goals check of every 3.0 sign-off run
+     - passes: the goals check of runs 17 and 18 found the die of 23,195.1
+       um2 under the locked 25,500 um2 and the frozen 23,196 um2
+   * - DR-25
+     - Release 3.0. The test-mode reset bound (one fast period from
+       ``apb_presetn``, ``dsp_rst_n`` and ``dac_rst_n``) had +89.4 ps at
+       888.9 ps, so about 0 ps at 800 ps.
+     - major
+     - Measured by mode at placement first. The bound stays one fast period,
+       so no tester timing changes. A shift-mode setup repair in the
+       clock-tree step (``SHIFT_SETUP_SLACK_MARGIN = 20``) sizes and buffers
+       the reset distribution, and may only grow cells or add buffers, so
+       that it cannot disturb the functional repair.
+     - the shift and capture slack of the reset bounds in every 3.0 sign-off
+       run, and ``make place-slack``
+     - passes: the reset bound has +220.2 ps in shift and capture in run 18.
+       Before the repair it missed by 20.1 ps at placement and by 27.9 ps
+       routed, on three read-data flops of u_regs.u_regs_apb behind a
+       fan-out of 28 and the APB read multiplexer (run 17)

@@ -6,21 +6,27 @@ You place four copies in the modem, one per transmit chain. Each copy takes
 samples on dsp_clk from the west edge, drives the DAC PHY on dac_clk from the
 east edge, and is programmed over APB from the north edge. This page gives
 what the top level must provide and what it receives. It describes release
-2.0, the compact derivative of release 1.1: the same function, ports, modes,
-register map and STATUS bits on a die of 23,195 um2 in place of 28,119.7 um2.
-Clock, power and timing figures come from run 15 (the sign-off of release
-2.0), unless a row names another run.
+3.0, the 1.25 GHz speed grade of release 2.0: dsp_clk and dac_clk at 800 ps
+in every mode, with the function, ports, modes, register map, STATUS bits,
+die and pin places of 2.0, and spare cells for a later metal-only change.
+Release 2.0 is the compact derivative of release 1.1 on a die of 23,195 um2
+in place of 28,119.7 um2. Clock, power and timing figures come from run 18
+(the sign-off of release 3.0), unless a row names another run.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the release 2.0 layout, under
-``build/views``. The LEF and the Liberty models are also committed in
-``views/``, and the sign-off compares them with a fresh build. Release 2.0 is
-a new hard block: its outline and pin positions differ from those of 1.x,
-while each pin keeps its edge, layer and order, so a top built on 1.x must
-place and route the new abstract again. The release 1.1 views stay in
-``views/release-1.1`` and the release 1.0 views in ``views/release-1.0``.
+``make views`` builds every view from the release 3.0 layout, under
+``build/views``. The LEF, the Liberty models and the spare list are also
+committed in ``views/``, and the sign-off compares them with a fresh build.
+Release 3.0 drops into 2.0's place: its outline is 2.0's, and ``make views``
+checks that every one of 2.0's 174 pins is kept in the same shape, layer and
+place. A top built on 2.0 takes the new LEF unchanged and must time the
+block again at 800 ps with the new models. Release 2.0 was a new hard block
+against 1.x: its outline and pin positions differ from those of 1.x, while
+each pin keeps its edge, layer and order. The release 2.0 views stay in
+``views/release-2.0``, the release 1.1 views in ``views/release-1.1`` and the
+release 1.0 views in ``views/release-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +57,9 @@ place and route the new abstract again. The release 1.1 views stay in
    * - SDC
      - ``sdc/txeq_func.sdc``, ``sdc/txeq_shift.sdc``, ``sdc/txeq_capture.sdc``
      - the constraints the block is signed off with, self-contained
+   * - spare cells
+     - ``views/txeq_spares.csv``
+     - every spare cell with its master and place (see Spare cells)
 
 The SDC views give every port delay as a plain number, counted from the
 clock arrival at the register nearest the mean arrival, which a comment above
@@ -59,7 +68,7 @@ and each is read back in a fresh OpenROAD session when it is built. The
 numbers hold for SS. On the release 1.1 views, input slacks agreed with the
 project's own constraints within 0.05 ps, and output slacks read 4 to 34 ps
 lower, because a plain number carries no reconvergence credit. That
-comparison was not repeated on the 2.0 views.
+comparison was not repeated on the 2.0 and 3.0 views.
 
 The Liberty models are written from constraints without the input driver, so
 that the driver of your own netlist is not counted twice. Their clock pins
@@ -71,11 +80,11 @@ carry the insertion delay of the block as ``min_clock_tree_path`` and
   0.95 early and 1.05 late on cell delays to the model's instances, or the
   outputs read about 5% early (about 20 ps at SS).
 - At the outputs the model cannot take the clock reconvergence credit that
-  the flat block takes, so it is pessimistic there by up to 30 ps at SS.
+  the flat block takes, so it is pessimistic there by up to 31 ps at SS.
 - The reset ports, and ``scan_in`` outside shift, are bounded by
   ``set_max_delay -ignore_clock_latency``, which a model cannot hold. Their
   arcs contain the clock insertion, so under the same bound they read up to
-  232 ps optimistic at SS. Time these ports flat, from the netlist and SPEF.
+  246 ps optimistic at SS. Time these ports flat, from the netlist and SPEF.
 - Each model holds one mode's case values, so ``scan_out``, ``test_mode`` and
   ``scan_en`` have no arcs in the func models.
 
@@ -144,7 +153,7 @@ Place mirrored copies with ``place_macro`` at the computed offset.
 Clocks
 ------
 
-dsp_clk and dac_clk run at 1.125 GHz in every mode, including the test modes,
+dsp_clk and dac_clk run at 1.25 GHz (800 ps) in every mode, including the test modes,
 because each clock controller runs on its port clock. They are asynchronous to
 each other and to pclk. Balance the modulator and the DAC PHY against the
 insertion below, which counts from the port to the register and macro clock
@@ -161,50 +170,51 @@ pins, mux and root gates included (late arrivals, derates included).
      - FF skew (ps)
    * - func, capture
      - dsp_clk
-     - 219.4 to 264.6
-     - 45.2
-     - 129.1 to 155.9
-     - 26.7
+     - 223.4 to 257.9
+     - 34.5
+     - 132.5 to 159.1
+     - 26.6
    * - func, capture
      - dac_clk
-     - 215.2 to 218.9
-     - 3.7
-     - 131.2 to 132.9
-     - 1.7
+     - 216.4 to 219.8
+     - 3.5
+     - 130.9 to 133.4
+     - 2.5
    * - func
      - pclk
-     - 222.2 to 226.9
-     - 4.7
-     - 132.1 to 137.0
-     - 4.9
+     - 219.5 to 225.5
+     - 6.0
+     - 130.1 to 136.2
+     - 6.1
    * - shift
      - scan_clk
-     - 233.1 to 290.6
-     - 57.5
-     - 141.3 to 171.8
-     - 30.5
+     - 231.7 to 284.7
+     - 53.1
+     - 139.7 to 169.1
+     - 29.4
    * - shift
      - dsp_clk (controller and synchronizers)
-     - 237.3 to 237.6
+     - 254.5 to 254.7
      - 0.2
-     - 148.8 to 149.0
-     - 0.2
+     - 158.8 to 159.1
+     - 0.3
    * - shift
      - dac_clk (controller and synchronizers)
-     - 215.2 to 215.4
+     - 216.4 to 216.6
      - 0.2
-     - 132.4 to 132.6
+     - 133.1 to 133.4
      - 0.2
    * - capture
      - scan_clk (pclk flops)
-     - 233.1 to 237.7
-     - 4.7
-     - 141.3 to 146.2
-     - 4.9
+     - 231.7 to 237.7
+     - 6.0
+     - 139.7 to 145.9
+     - 6.1
 
-These figures come from the mode checks of ``make r2-check`` (run 15). On
-the smaller die the clock trees are shorter, so every insertion is 10 to 18
-ps below that of 1.1. The specification allows 350 ps of insertion and 80 ps
+These figures come from the mode checks of ``make g125-check`` (run 18).
+3.0 keeps 2.0's clock plan on 2.0's die; the dsp_clk tree at SS is 6.7 ps
+faster than 2.0's (257.9 against 264.6 ps), and scan_clk in shift 5.9 ps
+faster. The specification allows 350 ps of insertion and 80 ps
 of skew at SS in each fast domain. The Liberty models carry the same
 insertion at their corners, with func at TT as well.
 
@@ -263,17 +273,17 @@ is timed with a BUFx4_ASAP7_75t_L driver and every output with a 10 fF load.
    * - func, capture
      - ``scan_in``, ``scan_out``
      - none
-     - at most 888.9 from launch
-     - at most 888.9 to capture
+     - at most 800 from launch
+     - at most 800 to capture
    * - every mode
      - ``dsp_rst_n``, ``dac_rst_n``, ``apb_presetn``
      - none
-     - at most 888.9 from launch
+     - at most 800 from launch
      -
 
 In functional mode ``scan_out`` is held at 0, because each chain end is gated
 with ``test_mode``. In shift mode ``scan_en`` also enters the two clock
-controllers through their synchronizers, a path bounded at 5,888.9 ps, which
+controllers through their synchronizers, a path bounded at 5,800 ps, which
 is its 5 ns budget plus one fast period.
 
 Modes
@@ -359,15 +369,15 @@ paused and running, and judges every placement that keeps to the table.
      - Netlist
      - Pulses per capture
      - Functional pulses during shift
-   * - ``tools/clkctl_sim.sh`` (run 15)
+   * - ``make clkctl-sim VARIANT=g125``, the 800 ps bench (run 18)
      - RTL
      - exactly 2 on every gate, full width
      - none
-   * - ``make clkctl-net-sim`` (run 15)
+   * - ``make clkctl-net-sim``, the 800 ps bench (run 18)
      - synthesized
      - exactly 2 on every gate, full width
      - none
-   * - ``make clkctl-net-sim`` (run 15)
+   * - ``make clkctl-net-sim``, the 800 ps bench (run 18)
      - routed
      - exactly 2 on every gate, full width
      - none
@@ -381,7 +391,9 @@ synchronizer of both fast clocks. You can reset any domain alone, and the
 interface specification gives the effect of each. In shift and capture the
 reset ports bypass the synchronizers and drive the flops and the clock
 controllers directly, so dsp_rst_n, dac_rst_n and apb_presetn must stay high
-throughout.
+throughout. The constraints bound these ports in every mode to one fast
+period (800 ps) from the port to the flops, as in 2.0, so no tester timing
+changes; in 3.0 the bound holds with +220 ps in shift and capture (run 18).
 
 Power
 -----
@@ -392,18 +404,18 @@ Power
    * - Figure
      - Value
      - Source
-   * - Power at the workload, TT
-     - 90.0 mW (97.2 mW in 1.1)
-     - sign-off, run 15
-   * - Standard-cell power, sustained workload, TT
-     - 55.0 mW (65.9 mW in 1.1)
-     - ``make idle-ratio``, run 15
-   * - Standard-cell power, muted with clocks running, TT
-     - 1.45 mW, 2.6% of the workload (limit 15%)
-     - ``make idle-ratio``, run 15
+   * - Power at the workload, TT, 800 ps
+     - 98.3 mW (2.0 at 888.9 ps: 90.0 mW)
+     - sign-off, run 18
+   * - Standard-cell power, sustained workload, TT, 800 ps
+     - 63.0 mW (2.0: 55.0 mW)
+     - ``make idle-ratio VARIANT=g125``, run 18
+   * - Standard-cell power, muted with clocks running, TT, 800 ps
+     - 1.67 mW, 2.7% of the workload (limit 15%)
+     - ``make idle-ratio VARIANT=g125``, run 18
    * - Static IR drop of the block, each rail
-     - 0.95% of 0.7 V (6.7 mV)
-     - sign-off, run 15
+     - 1.03% of 0.7 V (7.2 mV), with the macro powers scaled by 1.25/1.125
+     - sign-off, run 18
 
 The sign-off's power covers the whole workload run, its start-up included,
 and the idle ratio compares windows with the pipeline full and muted. The IR
@@ -411,3 +423,16 @@ drop is the block's own, with each rail fed over the full length of its 35 M7
 straps. The specification gives 2.5% for each rail in all, and in a hierarchy
 the drops add, so the top's grid must deliver every copy's M7 straps within
 1.5% of the supply.
+
+Spare cells
+-----------
+
+Release 3.0 carries 66 clusters of spare cells on a grid of 11 columns and 6
+rows over the core, so that a later fix can be made in the metal layers
+alone. Each cluster has two INVx2, a BUFx2, NAND2x1, NOR2x1, AOI21x1,
+OAI21x1, XOR2x1, AO22x1 (in place of a MUX2, which the library lacks) and a
+DFFHQNx1, all RVT, with every input on the cluster's own TIELOx1 and every
+output open: 726 cells, 81.8 um2. The spare flops are clocked by the root
+gate that clocks their neighbours and are on no scan chain. The cell names
+are ``spare_ROW_COLUMN_KIND_N`` and ``views/txeq_spares.csv`` lists each with
+its master and place in um from the die's lower left corner.

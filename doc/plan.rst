@@ -1310,3 +1310,230 @@ The following is known and left open in 2.0, besides what releases 1.0 and
   10 um in 19 draws, with no violation. At most 30 windows are unchecked.
 - The hand-off SDC views were not compared with the project's constraints
   as they were for 1.1.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.25 GHz speed grade of release 2.0: dsp_clk and dac_clk
+run at 800 ps in func, shift and capture, on 2.0's ports, edges, register
+map, 11 macros, modes and 16 scan chains. It is also the first base with
+spare cells, so that a later fix can be made in metal alone. The
+configuration is ``signoff/txeq_g125.toml`` with the locked
+``signoff/txeq_g125.limits.toml``, and the flow variant is ``g125``.
+
+What changed
+~~~~~~~~~~~~
+
+- Constraints: ``constraints/g125`` holds the three mode files of 2.0 with
+  one setting, ``fast_period`` = 800 ps, from which every fast-clock period
+  and every bound of one fast period is derived; the scan and APB budgets
+  come from ``scan_budget`` = 5,000 ps, so scan_en into the controllers is
+  bounded at 5,800 ps (max_delay_ns 5.8). The port budgets keep their
+  nanoseconds: samples 355 ps, DAC 400 ps on dac_clk, APB and scan 5 ns.
+- RTL: none. ``g125/design.json`` names 2.0's files, and every run of the
+  main bench takes ``+period_ns=0.8``. The first measurement (lever 1 below)
+  found no failing functional endpoint at placement, so no stage was added:
+  the latency stays 177 cycles, the threshold-schedule margin stays that of
+  2.0, and the lockstep and retiming proofs that a rewritten unit would need
+  have nothing to compare. ``g125/rtl`` does not exist.
+- Layout: 2.0's frozen outline (192.618 x 120.420 um) with 2.0's pins and
+  macro places, 66 spare-cell clusters, the scan chains reordered by clock
+  leaf after the tree, and a setup repair in shift mode after the functional
+  one.
+- Benches: the controller, netlist controller, idle, reset and scan-shift
+  benches have 800 ps copies beside them (``tb/*_800.sv``), which
+  ``VARIANT=g125`` selects; the 888.9 ps benches still run for the earlier
+  releases.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Each lever was judged at placement at 800 ps, with scan flops, clock gates,
+OCV and uncertainty in, by ``make place-slack`` (each mode's paths within
+150 ps, ideal clocks as placement sees them, counted by unit and path class
+with ``scripts/slack_by_unit.py``). The figures are those of run 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Kept
+     - Failing endpoints at placement
+     - Worst slack at placement (ps)
+   * - 1. 2.0's netlist at 800 ps, as it is (synthesis: 64,545 cells,
+       worst -117.6 ps by ideal clocks and fan-out wires, before repair)
+     - measure
+     - func 0; shift and capture 3 each, all on the reset bound from
+       apb_presetn to u_regs.u_regs_apb.prdata
+     - func +6.2 (u_rchk squares); shift and capture -20.1 (reset bound)
+   * - 2. RTL cuts
+     - not tried
+     - no functional endpoint fails, so a cut has nothing to gain; each
+       stage in u_clip or u_rchk would take a cycle off the threshold margin
+     - n/a
+   * - 3. Vt
+     - the flow's repair alone
+     - as lever 1; SLVT at 15.4% of cells at placement, 15.6% routed
+     - as lever 1
+   * - 4. Tap sets beside u_eq
+     - not tried
+     - no path through a tap memory came within 150 ps at placement, so the
+       move has no timing gain to show
+     - n/a
+   * - 5. Spare cells, and the chain reorder after the tree
+     - kept
+     - func 0; shift and capture 3 each, the reset bound
+     - func +4.2 (u_rchk squares); shift and capture -29.3 (reset bound)
+   * - 6. Test-mode resets: setup repair in shift mode after the tree,
+       bound kept at one fast period
+     - kept
+     - none in the routed sign-off (run 18)
+     - shift and capture +220.2 in the sign-off (run 18)
+
+At placement, with spares (run 17), the endpoints within 150 ps of a
+functional setup failure are in u_rchk (384, worst +4.2 ps), u_ifft (707,
++17.0 ps), u_fft (665, +18.6 ps), u_clip (286, +24.6 ps), u_eq (495,
++29.3 ps) and u_rbuf (11, +115.3 ps), all register to register; no macro
+read or write and no port comes within 148 ps. Routed, the worst functional
+setup path is IFFT stage 4's eighth turn (pick_im to turn_im).
+
+Lever 4 moves no macro and lever 2 changes no unit, so their cost (a new
+floorplan; deeper units, a longer latency and a smaller threshold margin)
+buys nothing that the routed slack needs. They stay available for a later
+grade.
+
+Threshold-schedule margin
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The margin is 2H less the cycles from the threshold take of block b at
+u_clip's input to the push of lambda_b, so that lambda_b is in the queue
+before block b+2 takes its threshold. The clip and recheck pair bench
+(``tests/unit/clip_pair``) measures it over back-to-back blocks and a moving
+multiplier: 49 cycles from take to push at 64 points (H = 32) leave 15
+cycles, and 81 cycles at 128 points (H = 64) leave 47. 3.0 runs 2.0's u_clip
+and u_rchk, so both releases have these margins, and the bench finds no
+difference in data or threshold between them. A stage added in u_clip after
+the take, or in u_rchk, would take a cycle off; a stage in front of u_clip
+would change nothing.
+
+Floorplan, spares and the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+3.0 keeps 2.0's die, core, macro places and pins: ``make views`` checks the
+LEF abstract against 2.0's committed one, and every one of its 174 pins is
+kept in the same shapes. Routed, 3.0 holds 54.97% of the core (2.0: 53.75%),
+inside the aim of 54% within 1.5 points, so 2.0's outline is frozen for 3.0
+and its 23,196 um2 is the second die goal of ``signoff/txeq_g125.toml``.
+
+Spare cells: 66 clusters on a grid of 11 columns and 6 rows over the core,
+moved off the macros and their 3 um keep-outs (``flow/spares.tcl``). Each
+cluster has two INVx2, a BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1,
+AO22x1 and a DFFHQNx1, with its own TIELOx1 on every input: 726 cells and
+81.8 um2, 1.1% of the cells, counted in the area and the utilization. The
+library has no MUX2, so AO22 stands in for it. The gates and the tie are
+dont_touch. The flops are clocked by the root gate that clocks most of the
+16 nearest flops, so they sit on the tree like their neighbours, and stay
+off the chains. ``scripts/spare_list.py`` writes the committed list with
+each cell's place (``views/txeq_spares.csv``) and checks that every input
+is tied, every output open, every flop clocked and off the chains, and that
+each spare of the list is still there.
+
+The chains are stitched by location after global placement, as in 2.0, so
+the placed design carries them for CI's checks. After the tree is built,
+``flow/scan_reorder.tcl`` reorders the flops inside each chain by clock
+leaf, keeping each chain's members, domain and length, and writes the chain
+report again, which the final scan shift reads. Hold buffers by cause
+(``scripts/hold_causes.py`` on the routed layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - 2.0 (run 15)
+     - 3.0 (run 17)
+   * - scan link
+     - 783 (714 between leaves)
+     - 174 (91 between leaves, 57 from a port, 26 on one leaf)
+   * - functional data
+     - 456
+     - 494
+   * - macro input
+     - 328
+     - 255
+   * - port
+     - 86
+     - 94
+   * - total
+     - 1,653
+     - 1,017
+
+Without the reorder the same 800 ps layout took 1,719 hold buffers, 873 of
+them on scan links.
+
+Test-mode resets
+~~~~~~~~~~~~~~~~
+
+In shift and capture the reset ports drive the flops directly under a bound
+of one fast period. At 800 ps the bound from apb_presetn to three of
+u_regs.u_regs_apb's read-data flops failed at placement by 20 to 29 ps: the
+reset reaches them through a fan-out of 28 and the APB read multiplexer.
+The functional repair never sees these paths, so the clock-tree step repairs
+setup in shift mode as well (``flow/eco_shift.tcl``, margin 20 ps). That
+repair may only size cells up and add buffers: a free repair swapped the Vt
+of 21,047 cells and broke functional timing. The bound stays one fast
+period, so the tester timing of 2.0 stands and the integration notes change
+only in the figure.
+
+Benches at 800 ps
+~~~~~~~~~~~~~~~~~
+
+3.0's design file passes ``+period_ns=0.8`` to every run of the main bench,
+the extreme cases and the workload run that gives power included; the
+sign-off's power check states that the workload ran dsp_clk and dac_clk at
+0.8 ns. The controller, netlist controller, idle, reset and scan-shift
+benches fix 888.9 ps in their parameters and still run for 1.x and 2.0.
+Their copies at 800 ps (``tb/clkctl_tb_800.sv``,
+``tb/clkctl_net_tb_800.sv``, ``tb/idle_tb_800.sv``, ``tb/reset_x_tb_800.sv``,
+``tb/scan_shift_tb_800.sv``) change only the half-periods and, in the
+controller benches, the phase step of the ``scan_en`` change (a sixteenth of
+the period; the netlist copy adds 1 fs, since at exactly 50 ps some scan_clk
+rises land on port clock rises and the pulse check takes the port clock
+pulse that the mux passes). ``VARIANT=g125`` selects them for the capture
+pulses on the RTL and the netlists, the idle ratio, the four-state reset and
+the scan shift.
+
+Sign-off of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/txeq_g125.toml`` includes the locked limits, whose die goal is the
+bar of 25,500 um2, and adds the frozen outline's 23,196 um2 as a second goal.
+``signoff/pending`` holds rows of ``txeq_g125`` only and is empty. Run 18 is
+``make signoff`` in a fresh clone of commit 5a08d83: SIGNOFF PASS for release
+3.0 with every project check passed (``make g125-check``), and the figures of
+run 17's last layout repeated exactly. The release run (``signoff run
+signoff/txeq_g125.toml --release``) on that build passed with the record check
+and all thirteen planted faults. The table of 2.0 against 3.0 is in the record
+of run 18.
+
+``make signoff-2.0``, ``make signoff-1.1`` and ``make signoff-1.0`` passed in a
+fresh clone of commit 1b0f4ff, and each failed, as it should, on SIGNOFF OPEN
+with a planted pending row and goal of its configuration (run 18).
+
+The following is known and left open in 3.0, besides what releases 1.0, 1.1
+and 2.0 list:
+
+- The functional setup slack is +15.3 ps at SS, on IFFT stage 4's eighth
+  turn, with u_rchk's squares, the rotators and u_clip a few ps behind at
+  placement. A later grade would start with the RTL cuts of lever 2.
+- 3.0 runs 2.0's RTL unchanged, so no unit of 3.0 has a lockstep run or a
+  proof of its own; its function rests on 2.0's verification and on the
+  locked bench at 800 ps. The mutants check drew its mutants over all
+  modules, as for 2.0's configuration, since no module was rewritten, and
+  the same six mutants survive as in 2.0's sign-off (listed in the record
+  of run 18); no better test was written for them.
+- The spare cells are placed (PLACED, not FIXED) and RVT only; no
+  metal-only change has been tried on them.
+- The design rule deck checked at least 213 of the die's 260 windows in 11
+  draws, with no violation; at most 47 windows are unchecked (run 18).
+- The hand-off SDC views were not compared with the project's constraints
+  as they were for 1.1.

@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run that decided something, with its record. Timing is at SS (0.63 V,
-100 C) against 888.9 ps with 25 ps uncertainty and 5% derates. Before the
+100 C) against 888.9 ps (800 ps from run 17, release 3.0) with 25 ps
+uncertainty and 5% derates. Before the
 clock tree, clocks are ideal and hold is not judged.
 
 .. list-table::
@@ -254,3 +255,29 @@ clock tree, clocks are ideal and hold is not judged.
      - 65,638
      - 21,861
      - the release run of release 2.0
+   * - 17
+     - 9cf1651 to a179d7a
+     - release 3.0 at 800 ps: 2.0's netlist placed and routed, the shift-mode
+       reset repair, spares and the chain reorder; whole sign-off in the
+       working tree, FAIL on power, ir (workload name) and record only
+     - +15.3
+     - 0.0
+     - +6.3
+     - 0
+     - 0 router violations, DRC deck clean on the windows drawn
+     - 67,964
+     - 21,861
+     - release 3.0 at 800 ps: the levers and the layout
+   * - 18
+     - 5a08d83
+     - make signoff of release 3.0 from a fresh clone, PASS with every
+       project check; make signoff-2.0, make signoff-1.1 and make signoff-1.0
+       in a fresh clone of 1b0f4ff, PASS; release run of 3.0, PASS
+     - +15.3
+     - 0.0
+     - +6.3
+     - 0
+     - 0 router violations, DRC deck clean on the windows drawn
+     - 67,964
+     - 21,861
+     - release 3.0 signed off from a clean checkout

@@ -29,6 +29,21 @@ txeq_eco,setup_slack_ns,0.034586
 txeq_eco,synth_cells,75584
 txeq_eco,timed_endpoints,98245
 txeq_eco,wire_length_um,337749
+txeq_g125,bench_latency_cycles,177
+txeq_g125,bench_samples_per_cycle,1
+txeq_g125,cell_area_um2,10473.5
+txeq_g125,core_area_um2,21861.4
+txeq_g125,die_area_um2,23195.1
+txeq_g125,excepted_endpoints,2704
+txeq_g125,exceptions,43
+txeq_g125,hold_slack_ns,0.00626
+txeq_g125,max_delays_ns,6.6
+txeq_g125,period_ns,0.8
+txeq_g125,power_mw,98.2968
+txeq_g125,setup_slack_ns,0.015266
+txeq_g125,synth_cells,64534
+txeq_g125,timed_endpoints,83714
+txeq_g125,wire_length_um,266282
 txeq_r2,bench_latency_cycles,177
 txeq_r2,bench_samples_per_cycle,1
 txeq_r2,cell_area_um2,10207
