@@ -33,6 +33,14 @@ G125_SYN_NETLIST = $(G125_SYN_DIR)/txeq.v
 G125_SYN_CMD = gatesyn $(TOOLS_DIR)/synth.tcl -root $(PROJECT_ROOT) -design $(G125_DESIGN) \
                -sdc constraints/g125/txeq_func.sdc -out $(G125_SYN_DIR) -points $(FFT_POINTS) -threads $(SYN_THREADS)
 
+# Synthesis of release 3.1, the patched copy of release 3.0's sources
+G125_ECO_DESIGN ?= g125_eco/design.json
+G125_ECO_SRC ?= $(PROJECT_ROOT)/build/g125_eco/src
+G125_ECO_SYN_DIR ?= $(PROJECT_ROOT)/build/g125_eco/syn
+G125_ECO_SYN_NETLIST = $(G125_ECO_SYN_DIR)/txeq.v
+G125_ECO_SYN_CMD = gatesyn $(TOOLS_DIR)/synth.tcl -root $(PROJECT_ROOT) -design $(G125_ECO_DESIGN) \
+                   -sdc constraints/g125/txeq_func.sdc -out $(G125_ECO_SYN_DIR) -points $(FFT_POINTS) -threads $(SYN_THREADS)
+
 # Trial synthesis of one unit, for the area levers
 UNIT_SYN_CMD = gatesyn $(TOOLS_DIR)/unit_synth.tcl -points $(FFT_POINTS) -threads $(SYN_THREADS)
 
@@ -67,7 +75,7 @@ EQUIV_DESIGN ?= design.json
 EQUIV_PLACE_CMD = bash $(TOOLS_DIR)/equiv_place.sh $(PROJECT_ROOT) $(PLACED_NETLIST) $(EQUIV_DIR) \
                   $(SYN_DIR)/stages $(FFT_POINTS) $(EQUIV_THREADS) $(EQUIV_DESIGN)
 
-.PHONY: synth eco-synth r2-synth g125-synth sdc-check sim equiv equiv-synth
+.PHONY: synth eco-synth r2-synth g125-synth g125-eco-synth sdc-check sim equiv equiv-synth
 
 synth:
 	@mkdir -p $(SYN_DIR)
@@ -88,6 +96,11 @@ g125-synth:
 	@mkdir -p $(G125_SYN_DIR)
 	( $(G125_SYN_CMD); echo $$? > $(G125_SYN_DIR)/synth.rc ) 2>&1 | tee $(G125_SYN_DIR)/synth.log
 	@exit $$(cat $(G125_SYN_DIR)/synth.rc)
+
+g125-eco-synth:
+	@mkdir -p $(G125_ECO_SYN_DIR)
+	( $(G125_ECO_SYN_CMD); echo $$? > $(G125_ECO_SYN_DIR)/synth.rc ) 2>&1 | tee $(G125_ECO_SYN_DIR)/synth.log
+	@exit $$(cat $(G125_ECO_SYN_DIR)/synth.rc)
 
 sdc-check:
 	@mkdir -p $(SYN_DIR)/sdc
