@@ -1,5 +1,5 @@
 txeq specification
-=================
+==================
 
 txeq is the transmit pre-emphasis and peak limiter of one transmit chain of the
 gateway modem. It takes complex samples at 1.125 GS/s, multiplies their spectrum
@@ -127,7 +127,7 @@ For each group start k0 (step m) and j from 0 to hm-1, with w = W^(j N/m):
 For w = 1 and w = -j the rule is exact, so those butterflies have no
 multiplier. The output at cycle p is (X[p], X[p+H]) in natural order. The width
 after stage s is 17+s bits, and the output is carried in 24 bits. The bound
-sum(|x|) * 16 * 2^s stays inside each width even for full-scale complex input,
+sum(\|x\|) * 16 * 2^s stays inside each width even for full-scale complex input,
 so no stage saturates.
 
 The commutator delays are 1, 2, 4 and 8 in flops, and H/2 = 16 in the two
@@ -198,7 +198,7 @@ keeps the phase. T is taken at the block's first point.
    g = min(65535, (T * R[u]) >> e)                 R[u] = round(2^19 / sqrt(u + 0.5))
    re = rnd(re * g, 16), im = rnd(im * g, 16)
 
-The table R has 192 entries of 16 bits. The gain it gives is within 0.4% of T/|y|.
+The table R has 192 entries of 16 bits. The gain it gives is within 0.4% of T/\|y\|.
 The DAC words are ``sat12(rnd(re, 2))`` and ``sat12(rnd(im, 2))``.
 
 Recheck and threshold
@@ -599,6 +599,8 @@ the synthesized netlist and the cells that the layout adds (run 06).
    * - total
      - 52,000
      - 81,000
+     - registered carry-save products in every unit, and the cells that the
+       layout adds
 
 The ceiling in the specification's limits stays at 104,000 placed cells.
 
@@ -1083,16 +1085,16 @@ The pipeline delay is unchanged: 177 cycles from a sample to the DAC port at
 64 points, one sample a cycle, as the testbench's workload run measures. A
 control write or tap swap therefore takes effect on the same block as in 1.1.
 
-Size
-~~~~
+Size of release 2.0
+~~~~~~~~~~~~~~~~~~~
 
 Synthesis of the 2.0 design gives 62,433 cells and 8,908.9 um2 of standard
 cells, 20.8% under 1.1's 11,243.2 um2 (run 13). By unit, u_fft has 16,787
 cells, u_ifft 21,711, u_eq 8,672, u_rchk 6,406, u_clip 4,965, u_blk 672, u_rbuf
 613 and the rest 2,607.
 
-Floorplan
-~~~~~~~~~
+Floorplan of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline is derived from 2.0's synthesized area as for 1.0: 9,052.2 um2 of
 cells, 846.4 um2 more for the scan flops, 74 um2 of taps and 1,461.9 um2 of

@@ -1,5 +1,5 @@
 Run 15: release 2.0 signed off from a clean checkout
-===================================================
+====================================================
 
 ``make signoff`` ran in a fresh clone of commit c9e064f, with ``build/``
 linked to an empty folder under ``/var/cache``, an empty home, a cleared

@@ -52,6 +52,13 @@ step g125_bench verdict_ok build/ci/g125_bench.signoff.log signoff run signoff/t
 step clip_pair env CLIP_PAIR_BUILD=$PWD/build/ci/clip_pair bash tests/unit/clip_pair/run.sh
 step clkctl_sim_800 make -s clkctl-sim VARIANT=g125
 step require_pass bash tests/unit/require_pass/run.sh
+step g125_eco_source make -s g125-eco-source
+step g125_eco_bench verdict_ok build/ci/g125_eco_bench.signoff.log signoff run signoff/txeq_g125_eco.toml --only design,bench,coverage --out build/ci/signoff-g125-eco-bench
+step release_rtl env RELEASE_BUILD=$PWD/build/ci/release bash tests/unit/release/run.sh
+step g125_eco_synth make -s $PWD/build/g125_eco/syn/txeq.v
+step g125_eco_equiv make -s equiv-synth SYN_DIR=$PWD/build/g125_eco/syn
+step docs $PYTHON scripts/check_docs.py
+step docs_check bash tests/unit/check_docs/run.sh
 
 # Release 3.0 through placement
 G125=$PWD/build/flow/results/asap7/txeq/g125
