@@ -71,7 +71,7 @@ define digest
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) has new inputs"; fi
 endef
 
-.PHONY: FORCE floorplan place picture readme-picture signoff signoff-2.0 signoff-1.1 signoff-1.0 early check-floorplan check-size ci clean-layout
+.PHONY: FORCE floorplan place picture readme-picture signoff signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 early check-floorplan check-size ci clean-layout
 
 FORCE:
 
@@ -181,23 +181,43 @@ define signoff_pass
 mkdir -p $(PROJECT_ROOT)/build/release && signoff run $(1) -j $(LAYOUT_THREADS) $(2) 2>&1 | tee $(PROJECT_ROOT)/build/release/$(notdir $(1:.toml=.log)) && bash $(PROJECT_ROOT)/scripts/require_pass.sh $(PROJECT_ROOT)/build/release/$(notdir $(1:.toml=.log))
 endef
 
-# Rebuild release 3.0 to GDS, build its hand-off views, and run the whole
-# sign-off and the project's own checks on it. The placed DEF is written
-# first, because the floorplan check's planted fault in the sign-off reads it.
+# Release 3.1: rebuild release 3.0 to GDS, apply the metal-only ECO to its
+# routed layout, build the 3.1 views, and run the whole sign-off and the
+# project's own checks on the ECO layout. Only SIGNOFF PASS passes.
 G125_MAKE = $(MAKE) --no-print-directory VARIANT=g125
 G125_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/g125
+G125_ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/g125_eco
 
 signoff:
 	$(G125_MAKE) gds
-	$(G125_MAKE) views VIEW_VARIANT=g125
+	$(G125_MAKE) g125-eco-layout
+	$(G125_MAKE) views VIEW_VARIANT=g125_eco
 	$(G125_MAKE) r2-extreme-bench
-	$(G125_MAKE) $(G125_RESULTS)/3_place.def
-	$(G125_MAKE) spare-list
+	$(MAKE) --no-print-directory spare-list
 	@failed=""; \
-	signoff run signoff/txeq_g125.toml -j $(LAYOUT_THREADS) --record || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory g125-check || failed="$$failed g125-check"; \
+	{ $(call signoff_pass,signoff/txeq_g125_eco.toml,--record); } || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory g125-eco-check || failed="$$failed g125-eco-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Release 3.0: rebuild it to GDS, build its views into build/views-3.0, and
+# run its whole sign-off and the project's own checks on it. The committed
+# 3.0 views name a179d7a, the last commit that changed their layout's inputs.
+# The placed DEF is written first, because the floorplan check's planted
+# fault in the sign-off reads it.
+RELEASE_3_0_VIEWS = VIEW_VARIANT=g125 VIEWS_DIR=$(PROJECT_ROOT)/build/views-3.0 VIEW_SOURCE=a179d7a
+
+signoff-3.0:
+	$(G125_MAKE) gds
+	$(G125_MAKE) views $(RELEASE_3_0_VIEWS)
+	$(G125_MAKE) r2-extreme-bench
+	$(G125_MAKE) $(G125_RESULTS)/3_place.def
+	$(MAKE) --no-print-directory spare-list SPARE_RELEASE=3.0
+	@failed=""; \
+	{ $(call signoff_pass,signoff/txeq_g125.toml,--record); } || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory g125-check || failed="$$failed g125-check"; \
+	if [ -n "$$failed" ]; then echo "signoff-3.0: failed:$$failed"; exit 1; fi; \
+	echo "signoff-3.0: every step passed"
 
 # The project's own checks on the release 3.0 layout, with the 800 ps benches
 G125_CHECKS = VARIANT=g125 FINAL_RESULTS=$(G125_RESULTS) SIM_CHECK_DEF=$(G125_RESULTS)/6_final.def \
@@ -214,15 +234,27 @@ g125-modes:
 	$(G125_MAKE) $(LAYOUT_DIR)/stamps/g125/modes.pass
 
 # The spare cells of the routed layout, each with its place, checked (ties,
-# open outputs, clocks, chains) and compared with the committed list, whose
-# every spare must still be there. make update-spares commits a new list.
+# open outputs, clocks, chains) and compared with the committed list of
+# release 3.0, whose every spare must still be there. Release 3.1's list
+# also says which spares the ECO uses and for what. make update-spares
+# commits a new list.
+SPARE_RELEASE ?= 3.1
+ifeq ($(SPARE_RELEASE),3.0)
+SPARE_LAYOUT := $(G125_RESULTS)
 SPARE_LIST := $(PROJECT_ROOT)/build/g125/spares.csv
+COMMITTED_SPARES := $(PROJECT_ROOT)/views/release-3.0/txeq_spares.csv
+SPARE_USED :=
+else
+SPARE_LAYOUT := $(G125_ECO_RESULTS)
+SPARE_LIST := $(PROJECT_ROOT)/build/g125_eco/spares.csv
 COMMITTED_SPARES := $(PROJECT_ROOT)/views/txeq_spares.csv
+SPARE_USED := --used $(PROJECT_ROOT)/build/g125_eco/used.csv
+endif
 
 spare-list:
 	@mkdir -p $(dir $(SPARE_LIST))
-	python3 scripts/spare_list.py --def $(G125_RESULTS)/6_final.def --netlist $(G125_RESULTS)/6_final.v \
-	  $(if $(wildcard $(COMMITTED_SPARES)),--reference $(COMMITTED_SPARES)) --out $(SPARE_LIST)
+	python3 scripts/spare_list.py --def $(SPARE_LAYOUT)/6_final.def --netlist $(SPARE_LAYOUT)/6_final.v $(SPARE_USED) \
+	  --reference $(PROJECT_ROOT)/views/release-3.0/txeq_spares.csv --out $(SPARE_LIST)
 
 update-spares: spare-list
 	cp $(SPARE_LIST) $(COMMITTED_SPARES)
@@ -235,9 +267,33 @@ g125-check:
 	done; \
 	$(MAKE) --no-print-directory clkctl-sim VARIANT=g125 || failed="$$failed controller-simulation"; \
 	bash tests/unit/clip_pair/run.sh || failed="$$failed clip-and-recheck-pair"; \
-	$(MAKE) --no-print-directory spare-list || failed="$$failed spare-list"; \
+	$(MAKE) --no-print-directory spare-list SPARE_RELEASE=3.0 || failed="$$failed spare-list"; \
 	if [ -n "$$failed" ]; then echo "g125-check: failed:$$failed"; exit 1; fi; \
 	echo "g125-check: every project check passed on the release 3.0 layout"
+
+# The project's own checks on the release 3.1 layout: those of 3.0 on the
+# ECO layout, and the RELEASE bench on the RTL and on the routed netlist
+G125_ECO_CHECKS = VARIANT=g125 FINAL_RESULTS=$(G125_ECO_RESULTS) SIM_CHECK_DEF=$(G125_ECO_RESULTS)/6_final.def \
+  FLOORPLAN_CHECK_DEF=$(G125_ECO_RESULTS)/6_final.def FLOW_OUTLINE=$(LAYOUT_DIR)/outline_g125.mk \
+  SCAN_CHAIN_REPORT=$(LAYOUT_DIR)/reports/scan_chains_g125.txt CLKCTL_NET_FINAL=$(G125_ECO_RESULTS)/6_final.v \
+  SYN_DIR=$(G125_ECO_SYN_DIR) POWER_WORKLOAD_BENCH=build/eco/src/tb/txeq_tb.sv RTL_ROOT=$(PROJECT_ROOT) \
+  RTL_DESIGN=$(G125_ECO_DESIGN)
+
+.PHONY: g125-eco-check
+
+g125-eco-check:
+	@failed=""; \
+	$(MAKE) --no-print-directory g125-eco-modes || failed="$$failed insertion-and-skew"; \
+	for target in check-floorplan check-layout check-density idle-ratio clkctl-net-sim scan-sim reset-x-sim; do \
+	  $(MAKE) --no-print-directory $$target $(G125_ECO_CHECKS) || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory clkctl-sim VARIANT=g125 || failed="$$failed controller-simulation"; \
+	bash tests/unit/clip_pair/run.sh || failed="$$failed clip-and-recheck-pair"; \
+	$(MAKE) --no-print-directory spare-list || failed="$$failed spare-list"; \
+	bash tests/unit/release/run.sh || failed="$$failed release-rtl"; \
+	bash tests/unit/release/run.sh $(G125_ECO_RESULTS)/6_final.v || failed="$$failed release-netlist"; \
+	if [ -n "$$failed" ]; then echo "g125-eco-check: failed:$$failed"; exit 1; fi; \
+	echo "g125-eco-check: every project check passed on the release 3.1 layout"
 
 # Release 2.0: rebuild it to GDS, build its views into build/views-2.0, and
 # run its whole sign-off and the project's own checks on it. Only SIGNOFF
@@ -330,6 +386,7 @@ clean-layout:
 -include flow/views.mk
 -include flow/r2.mk
 -include flow/g125.mk
+-include flow/g125_eco.mk
 
 # The controller bench on the RTL. Release 3.0 takes the controller from its
 # design file, in the patched copy made first from rtl/, and runs the 800 ps

@@ -147,12 +147,27 @@ class Netlist:
         return ports
 
 
+# Check a spare that an ECO has taken: every pin on a signal, the output loaded
+def check_used(netlist, name, master, pins, directions, failures):
+    for pin, direction in directions[master].items():
+        net = pins.get(pin)
+        if direction == "OUTPUT":
+            failures.check(net and netlist.loads.get(net), f"used spare {name}/{pin} drives nothing")
+        elif direction == "INPUT":
+            driver = netlist.driver.get(net) if net else None
+            tied = driver is not None and driver[0] != "port" and TIE.match(netlist.cells[driver[0]][0])
+            failures.check(driver is not None and not tied, f"used spare {name}/{pin} is {'tied' if tied else 'open'}")
+
+
 # Check the spare cells against the netlist
-def check_netlist(netlist, spares, directions, failures):
+def check_netlist(netlist, spares, directions, failures, used):
     for name, spare in sorted(spares.items()):
         if not failures.check(name in netlist.cells, f"{name} is not in the netlist"):
             continue
         master, pins = netlist.cells[name]
+        if name in used:
+            check_used(netlist, name, master, pins, directions, failures)
+            continue
         row, column, _ = SPARE.match(name).groups()
         tie_name = f"spare_{row}_{column}_tie"
         for pin, direction in directions[master].items():
@@ -185,9 +200,18 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--netlist", help="Verilog netlist of the same layout, for the tie, clock and chain checks")
     parser.add_argument("--reference", help="committed list that every spare must still be in")
+    parser.add_argument("--used", help="table of the spares an ECO takes (scripts/spare_eco.py)")
     parser.add_argument("--out", help="write the list here")
     args = parser.parse_args()
     failures = Failures()
+
+    # Spares that an ECO has taken, with what each does
+    used = {}
+    if args.used:
+        with open(args.used) as handle:
+            for row in csv.DictReader(handle):
+                used[row["instance"]] = row
+        failures.check(used, f"{args.used} lists no spare")
 
     # Read the spares
     print(f"spare_list: reading {args.def_file}")
@@ -215,6 +239,12 @@ def main():
     print(f"spare_list: {len(spares)} spare cells in {len(clusters)} clusters on a {columns} x {rows} grid, "
           f"each {' '.join(usual)}")
 
+    # Used spares must be spares of this layout, with the master they were taken as
+    for name, row in sorted(used.items()):
+        if failures.check(name in spares, f"used spare {name} is not in the layout"):
+            failures.check(spares[name]["master"] == row["master"],
+                           f"used spare {name} is a {spares[name]['master']}, taken as a {row['master']}")
+
     # Placement
     unplaced = sorted(name for name, spare in spares.items() if spare["status"] not in ("PLACED", "FIXED"))
     failures.check(not unplaced, f"{len(unplaced)} spares are not placed, such as {unplaced[:3]}")
@@ -237,23 +267,30 @@ def main():
         print(f"spare_list: reading {args.netlist}")
         netlist = Netlist(Path(args.netlist).read_text(), directions)
         before = len(failures.items)
-        check_netlist(netlist, spares, directions, failures)
+        check_netlist(netlist, spares, directions, failures, used)
         if len(failures.items) == before:
-            print("spare_list: every spare input is tied, every spare flop is clocked and off the chains")
+            print("spare_list: every free spare input is tied, every spare flop is clocked and off the chains")
+            if used:
+                print(f"spare_list: every one of the {len(used)} used spares has each pin on a signal and a load")
 
     # Write the list
     if args.out:
         with open(args.out, "w", newline="") as handle:
             handle.write(HEADER.format(Path(args.def_file).name) + "\n")
             writer = csv.writer(handle, lineterminator="\n")
-            writer.writerow(["instance", "master", "x_um", "y_um", "cluster"])
+            writer.writerow(["instance", "master", "x_um", "y_um", "cluster"] + (["use"] if used else []))
             order = sorted(spares, key=lambda name: (*map(int, SPARE.match(name).groups()[:2]), name))
             for name in order:
                 spare = spares[name]
                 row, column, _ = SPARE.match(name).groups()
                 position = [f"{spare[axis] / dbu:.3f}" if spare[axis] is not None else "" for axis in ("x", "y")]
-                writer.writerow([name, spare["master"], *position, f"spare_{row}_{column}"])
-        print(f"spare_list: wrote {len(spares)} spares to {args.out}")
+                use = []
+                if used:
+                    taken = used.get(name)
+                    use = [f"{taken['function']} {taken['gate']}: {taken['inputs']} to {taken['drives']}" if taken
+                           else "free"]
+                writer.writerow([name, spare["master"], *position, f"spare_{row}_{column}", *use])
+        print(f"spare_list: wrote {len(spares)} spares to {args.out}, {len(used)} of them used")
     return report(failures)
 
 
