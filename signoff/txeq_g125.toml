@@ -177,23 +177,24 @@ scheme = "synchroniser"
 from = ["u_regs.u_regs_apb.u_slip_sync.stage2"]
 reason = "The acknowledges of the slip requests, back from pclk to dac_clk. Each is the synchronized request and is held until the request falls."
 
-# Committed hand-off views, equal to the ones that make views builds
+# Committed hand-off views of release 3.0, equal to the ones that make
+# signoff-3.0 builds into build/views-3.0
 [[rebuilt]]
-committed = "views/txeq.lef"
-built = "build/views/txeq.lef"
+committed = "views/release-3.0/txeq.lef"
+built = "build/views-3.0/txeq.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "views/release-3.0/*.lib"
+built = "build/views-3.0/*.lib"
 
 [[rebuilt]]
-committed = "views/model_check.txt"
-built = "build/views/model_check.txt"
+committed = "views/release-3.0/model_check.txt"
+built = "build/views-3.0/model_check.txt"
 
 # The committed spare list, equal to the one that make spare-list writes
 # from the routed layout
 [[rebuilt]]
-committed = "views/txeq_spares.csv"
+committed = "views/release-3.0/txeq_spares.csv"
 built = "build/g125/spares.csv"
 
 # Own checks, each seen to fail on a planted fault
@@ -293,6 +294,6 @@ says = "clip_pair: FAIL"
 [[fault]]
 name = "spare_gate_removed"
 build = "sed -i '/^ *- spare_3_5_nand2_0 NAND2x1/d' build/flow/results/asap7/txeq/g125/6_final.def"
-command = "make spare-list VARIANT=g125"
+command = "make spare-list SPARE_RELEASE=3.0"
 says = "spare_list: FAIL spare_3_5 lacks spare_3_5_nand2_0"
-needs = ["build/flow/results/asap7/txeq/g125/6_final.def", "build/flow/results/asap7/txeq/g125/6_final.v", "views/txeq_spares.csv"]
+needs = ["build/flow/results/asap7/txeq/g125/6_final.def", "build/flow/results/asap7/txeq/g125/6_final.v", "views/release-3.0/txeq_spares.csv"]

@@ -1,4 +1,4 @@
-# make views with flow/views_abstract.tcl, source commit a179d7a
+# make views with flow/views_abstract.tcl, source commit bce5c8f
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
