@@ -46,6 +46,9 @@ foreach path [find_timing_paths -from [get_ports {dsp_rst_n dac_rst_n apb_preset
 puts $output "$::env(LAYOUT_MODE)\treset_bound\t[format %.1f [get_property $worst slack]]\t-\t-\t[get_full_name [get_property $worst endpoint]]"
 puts $output "$::env(LAYOUT_MODE)\tworst_setup\t[format %.1f [sta::worst_slack -max]]\t-\t-\t-"
 puts $output "$::env(LAYOUT_MODE)\tworst_hold\t-\t[format %.1f [sta::worst_slack -min]]\t-\t-"
+
+# Pins over their slew limit
+puts $output "$::env(LAYOUT_MODE)\tslew_violations\t[sta::max_slew_violation_count]\t-\t-\t-"
 close $output
 report_checks -from [get_ports {dsp_rst_n dac_rst_n apb_presetn}] -path_delay max -format full_clock_expanded
 puts "eco_spare_timing: $::env(LAYOUT_MODE) written to $::env(ECO_TIMING)"

@@ -113,3 +113,18 @@ g125-eco-layout: $(G125_ECO_RESULTS)/6_final.gds $(G125_ECO_STAMPS)/modes.pass
 g125-eco-modes:
 	rm -f $(G125_ECO_STAMPS)/modes.pass
 	$(MAKE) --no-print-directory VARIANT=g125 $(G125_ECO_STAMPS)/modes.pass
+
+# Draw the ECO layout with the spares it uses and the nets it routes marked,
+# over the whole die and over the APB corner
+G125_ECO_PICTURES := $(LAYOUT_DIR)/routed_g125_eco.png $(LAYOUT_DIR)/routed_g125_eco_apb.png
+G125_ECO_PICTURE_ARGS = --def $(G125_ECO_RESULTS)/6_final.def --lef $(FLOW_HOME)/platforms/asap7/lef \
+  --cells $(G125_ECO_DIR)/used_cells.txt --nets $(G125_ECO_DIR)/changed_nets.txt
+
+$(G125_ECO_PICTURES) &: $(G125_ECO_RESULTS)/6_final.gds $(PROJECT_ROOT)/scripts/eco_picture.py
+	tail -n +2 $(G125_ECO_DIR)/used.csv | cut -d, -f3 > $(G125_ECO_DIR)/used_cells.txt
+	"$${PYTHON_EXE:-python3}" $(PROJECT_ROOT)/scripts/eco_picture.py $(G125_ECO_PICTURE_ARGS) \
+	  --out $(LAYOUT_DIR)/routed_g125_eco.png --size 1800
+	"$${PYTHON_EXE:-python3}" $(PROJECT_ROOT)/scripts/eco_picture.py $(G125_ECO_PICTURE_ARGS) \
+	  --area "20 84 86 120.4" --out $(LAYOUT_DIR)/routed_g125_eco_apb.png --size 1800
+
+g125-eco-layout: $(G125_ECO_PICTURES)

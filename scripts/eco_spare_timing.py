@@ -42,6 +42,12 @@ def main():
     for key in sorted(after):
         old = before.get(key, ["-", "-", "-", "-"])
         new = after[key]
+        if key[1] == "slew_violations":
+            print(f"{key[0]:8s} {'pins over their slew limit':44s} {old[0]:>8s}>{new[0]:>8s}")
+            if old[0] == "-" or int(new[0]) > int(old[0]):
+                print(f"eco_spare_timing: FAIL {key[0]} has {new[0]} pins over their slew limit, {old[0]} before")
+                failures += 1
+            continue
         cells = []
         for index in range(3):
             cells.append(f"{old[index]:>8s}>{new[index]:>8s}")
