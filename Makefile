@@ -268,6 +268,7 @@ g125-check:
 	$(MAKE) --no-print-directory clkctl-sim VARIANT=g125 || failed="$$failed controller-simulation"; \
 	bash tests/unit/clip_pair/run.sh || failed="$$failed clip-and-recheck-pair"; \
 	$(MAKE) --no-print-directory spare-list SPARE_RELEASE=3.0 || failed="$$failed spare-list"; \
+	$(G125_MAKE) views-sdc-compare $(RELEASE_3_0_VIEWS) || failed="$$failed sdc-views"; \
 	if [ -n "$$failed" ]; then echo "g125-check: failed:$$failed"; exit 1; fi; \
 	echo "g125-check: every project check passed on the release 3.0 layout"
 
@@ -292,6 +293,7 @@ g125-eco-check:
 	$(MAKE) --no-print-directory spare-list || failed="$$failed spare-list"; \
 	bash tests/unit/release/run.sh || failed="$$failed release-rtl"; \
 	bash tests/unit/release/run.sh $(G125_ECO_RESULTS)/6_final.v || failed="$$failed release-netlist"; \
+	$(G125_MAKE) views-sdc-compare VIEW_VARIANT=g125_eco || failed="$$failed sdc-views"; \
 	if [ -n "$$failed" ]; then echo "g125-eco-check: failed:$$failed"; exit 1; fi; \
 	echo "g125-eco-check: every project check passed on the release 3.1 layout"
 

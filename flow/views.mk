@@ -70,20 +70,22 @@ $(VIEWS_DIR)/txeq_%.spef: $(STAMPS)/views_$(VIEW_VARIANT)_copy.sum
 	cp $(VIEW_SOURCE_DIR)/6_final.spef $@
 
 # Constraints with the port budgets as plain numbers, so that they read
-# without the sign-off tool's sdc.tcl. The arrivals are measured at SS in the
-# router, and the written file is read back in a fresh OpenROAD session.
+# without the sign-off tool's sdc.tcl. The arrivals are measured at SS in
+# OpenROAD, the sign-off timer, and the written file is read back in a fresh
+# OpenROAD session.
 VIEW_SDC_WORK := $(VIEW_WORK)/handoff_sdc
 
 $(STAMPS)/views_$(VIEW_VARIANT)_sdc.sum: FORCE $(VIEWS_DIR)/source.txt
 	$(VIEW_NEED_LAYOUT)
-	$(call digest,$(VIEW_SOURCE_DIR)/6_final.odb $(VIEW_SOURCE_DIR)/6_final.spef $(VIEW_SOURCE_DIR)/6_final.v $(VIEW_SDCS) \
+	$(call digest,$(VIEW_SOURCE_DIR)/6_final.def $(VIEW_SOURCE_DIR)/6_final.spef $(VIEW_SOURCE_DIR)/6_final.v $(VIEW_SDCS) \
 	  $(VIEWS_DIR)/source.txt $(addprefix $(PROJECT_ROOT)/,flow/views_sdc.tcl flow/views_sdc_check.tcl \
 	  scripts/views_sdc.py))
 
 $(VIEWS_DIR)/sdc/txeq_%.sdc: $(STAMPS)/views_$(VIEW_VARIANT)_sdc.sum
 	@mkdir -p $(@D) $(VIEW_SDC_WORK)
-	$(VIEW_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
-	  $(VIEW_CORNER_ss) VIEW_DB=$(VIEW_SOURCE_DIR)/6_final.odb VIEW_SPEF=$(VIEW_SOURCE_DIR)/6_final.spef \
+	$(VIEW_LAYOUT) OPENROAD_EXE=openroad run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
+	  VIEW_DEF=$(VIEW_SOURCE_DIR)/6_final.def VIEW_SPEF=$(VIEW_SOURCE_DIR)/6_final.spef \
+	  VIEW_LIBERTY_DIR=$(VIEW_SDC_WORK)/liberty_$* \
 	  VIEW_MODE_SDC=$(SDC_DIR)/txeq_$*.sdc VIEW_ARRIVALS=$(VIEW_SDC_WORK)/txeq_$*_arrivals.tsv \
 	  VIEW_OPEN_PORTS=$(VIEW_SDC_WORK)/txeq_$*_open_ports.txt
 	python3 $(PROJECT_ROOT)/scripts/views_sdc.py --sdc $(SDC_DIR)/txeq_$*.sdc \
@@ -164,3 +166,36 @@ $(VIEWS_DIR)/model_check.txt: $(VIEW_MODEL_SLACKS)
 	python3 $(PROJECT_ROOT)/scripts/model_check.py table --work $(VIEW_WORK) --models $(VIEW_MODELS) \
 	  --source $(VIEW_SOURCE) --out $@.new
 	mv $@.new $@
+
+# SDC views against the mode's own constraints
+# Every port is timed at SS in OpenROAD, once under the view and once under
+# the constraints, each in a session of its own. The comparison fails on an
+# input slack that moves or an output slack that reads higher under the view.
+VIEW_COMPARE_WORK := $(VIEW_WORK)/sdc_compare
+VIEW_COMPARE_TABLES := $(foreach mode,func shift capture,$(foreach set,constraints view, \
+  $(VIEW_COMPARE_WORK)/txeq_$(mode)_$(set).tsv))
+VIEW_COMPARE_INPUTS := $(VIEW_SOURCE_DIR)/6_final.def $(VIEW_SOURCE_DIR)/6_final.spef \
+  $(PROJECT_ROOT)/flow/views_sdc_compare.tcl
+
+# Time one mode under the SDC named first
+define view_compare_timing
+	$(VIEW_NEED_LAYOUT)
+	@mkdir -p $(@D)
+	$(VIEW_LAYOUT) OPENROAD_EXE=openroad run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc_compare.tcl \
+	  RUN_LOG_NAME_STEM=views_sdc_compare_$(basename $(@F)) VIEW_DEF=$(VIEW_SOURCE_DIR)/6_final.def \
+	  VIEW_SPEF=$(VIEW_SOURCE_DIR)/6_final.spef VIEW_TIMED_SDC=$< VIEW_PORT_SLACKS=$@.new \
+	  VIEW_LIBERTY_DIR=$(VIEW_COMPARE_WORK)/liberty_$(basename $(@F))
+	mv $@.new $@
+endef
+
+.PHONY: views-sdc-compare
+
+views-sdc-compare: $(VIEW_COMPARE_TABLES)
+	python3 $(PROJECT_ROOT)/scripts/views_sdc_compare.py --work $(VIEW_COMPARE_WORK) \
+	  --out $(VIEW_COMPARE_WORK)/summary.txt
+
+$(VIEW_COMPARE_WORK)/txeq_%_constraints.tsv: $(SDC_DIR)/txeq_%.sdc $(VIEW_COMPARE_INPUTS)
+	$(view_compare_timing)
+
+$(VIEW_COMPARE_WORK)/txeq_%_view.tsv: $(VIEWS_DIR)/sdc/txeq_%.sdc $(VIEW_COMPARE_INPUTS)
+	$(view_compare_timing)

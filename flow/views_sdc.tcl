@@ -1,8 +1,41 @@
 # Clock arrivals behind the port budgets of one mode
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(VIEW_DB)
+
+# Read the kit's Liberty at SS, with the clock gates mended
+# The arrivals are measured in OpenROAD, the sign-off timer, because the
+# router finds other clock arrivals and picks other registers on the same
+# layout. OpenSTA drops a gate's rising clock arc once case analysis makes
+# the condition of its falling arc true, so registers behind a gate that is
+# held open go unclocked. The condition is dropped from a copy of the library.
+set liberty_dir $::env(VIEW_LIBERTY_DIR)
+file mkdir $liberty_dir
+foreach lib $::env(LIB_FILES) {
+  set stream [open $lib]
+  if {[file extension $lib] == ".gz"} {
+    zlib push gunzip $stream
+  }
+  set text [read $stream]
+  close $stream
+  set gate_condition {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  if {[regsub -all $gate_condition $text {\1} text] > 0} {
+    set lib [file join $liberty_dir [file rootname [file tail $lib]].lib]
+    set stream [open $lib.[pid] w]
+    puts -nonewline $stream $text
+    close $stream
+    file rename -force $lib.[pid] $lib
+  }
+  read_liberty $lib
+}
+
+# Read the final layout from its DEF, because OpenROAD cannot read the
+# router's database
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(VIEW_DEF)
 
 # Read the mode's constraints as signed off
 # The wires are read before the constraints, so that the port budgets find
@@ -11,6 +44,7 @@ set ::clock_tree_built 1
 read_spef $::env(VIEW_SPEF)
 source $::env(VIEW_MODE_SDC)
 set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
 read_spef $::env(VIEW_SPEF)
 
 # Find the register that each clock's port budgets follow
