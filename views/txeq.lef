@@ -1,4 +1,4 @@
-# make views with flow/views_abstract.tcl, source commit bce5c8f
+# make views with flow/views_abstract.tcl, source commit 5ebc9bb
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
