@@ -64,11 +64,13 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(L
   SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 # Write the digest of a stage's inputs, touching the stamp only when the
-# content changes, so that a stage is redone on new content and not on new dates
+# content changes, so that a stage is redone on new content and not on new
+# dates. The scratch file is the shell's own, because the release targets of
+# two releases may share a stamp (eco_source.sum) while they run side by side.
 define digest
 	@mkdir -p $(STAMPS)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) has new inputs"; fi
+	@sha256sum $(1) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv $@.$$$$ $@; echo "stamp: $(notdir $@) has new inputs"; fi
 endef
 
 .PHONY: FORCE floorplan place picture readme-picture signoff signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 early check-floorplan check-size ci clean-layout
