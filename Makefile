@@ -192,6 +192,7 @@ G125_ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/g125_eco
 
 signoff:
 	$(G125_MAKE) gds
+	$(G125_MAKE) $(G125_ECO_SYN_NETLIST)
 	$(G125_MAKE) g125-eco-layout
 	$(G125_MAKE) views VIEW_VARIANT=g125_eco
 	$(G125_MAKE) r2-extreme-bench
