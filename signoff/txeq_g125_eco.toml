@@ -261,14 +261,14 @@ needs = ["build/flow/results/asap7/txeq/g125_eco/6_final.def"]
 [[fault]]
 name = "cells_moved_to_slvt"
 build = "sed -i -E '/^COMPONENTS /,/^END COMPONENTS/ s/_ASAP7_75t_R /_ASAP7_75t_SL /' build/flow/results/asap7/txeq/g125_eco/6_final.def"
-command = "make check-layout VARIANT=g125 FINAL_RESULTS=build/flow/results/asap7/txeq/g125 FLOW_OUTLINE=build/flow/outline_g125.mk"
+command = "make check-layout VARIANT=g125 FINAL_RESULTS=build/flow/results/asap7/txeq/g125_eco FLOW_OUTLINE=build/flow/outline_g125.mk"
 says = "check_layout: FAIL SLVT share"
 needs = ["build/flow/results/asap7/txeq/g125_eco/6_final.def"]
 
 [[fault]]
 name = "m5_fill_dropped"
 build = "\"${PYTHON_EXE:-python3}\" tests/cases/faults/clear_layer.py build/flow/results/asap7/txeq/g125_eco/6_final.gds txeq_DEF_FILL 50/0"
-command = "make check-density VARIANT=g125 FINAL_RESULTS=build/flow/results/asap7/txeq/g125"
+command = "make check-density VARIANT=g125 FINAL_RESULTS=build/flow/results/asap7/txeq/g125_eco"
 says = "check_density: FAIL"
 needs = ["build/flow/results/asap7/txeq/g125_eco/6_final.gds"]
 
@@ -276,7 +276,7 @@ needs = ["build/flow/results/asap7/txeq/g125_eco/6_final.gds"]
 [[fault]]
 name = "unit_gates_held_open"
 build = "python3 tests/cases/faults/rewire.py build/flow/results/asap7/txeq/g125_eco/6_final.v u_clkctl.u_gate_aon.u_icg/ENA u_clkctl.u_gate_blk.u_icg/ENA u_clkctl.u_gate_fft.u_icg/ENA u_clkctl.u_gate_eq.u_icg/ENA u_clkctl.u_gate_ifft.u_icg/ENA u_clkctl.u_gate_rbuf.u_icg/ENA u_clkctl.u_gate_clip.u_icg/ENA"
-command = "make idle-ratio VARIANT=g125 FINAL_RESULTS=build/flow/results/asap7/txeq/g125 POWER_WORKLOAD_BENCH=build/eco/src/tb/txeq_tb.sv SIM_THREADS=1 PNR_THREADS=1"
+command = "make idle-ratio VARIANT=g125 FINAL_RESULTS=build/flow/results/asap7/txeq/g125_eco POWER_WORKLOAD_BENCH=build/eco/src/tb/txeq_tb.sv SIM_THREADS=1 PNR_THREADS=1"
 # VARIANT=g125 runs the idle bench's 800 ps copy and the workload at +period_ns=0.8
 says = "idle_ratio: FAIL: idle ratio"
 needs = ["build/flow/results/asap7/txeq/g125_eco/6_final.v", "build/flow/results/asap7/txeq/g125_eco/6_final.spef", "build/eco/src/tb/txeq_tb.sv"]
@@ -322,5 +322,5 @@ needs = ["build/flow/results/asap7/txeq/g125_eco/6_final.def", "build/flow/resul
 name = "release_minor_wrong"
 build = "sed -i \"s/8'd3, 8'd1}/8'd3, 8'd2}/\" build/g125_eco/src/rtl/txeq_regs_apb.sv"
 command = "RELEASE_TESTS=idle bash tests/unit/release/run.sh"
-says = "release_tb: idle FAIL"
+says = "release: FAIL, 1 tests ended otherwise than release 3.1 requires"
 needs = ["build/g125_eco/src/rtl/txeq_regs_apb.sv"]
