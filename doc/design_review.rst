@@ -12,7 +12,8 @@ slip status, and their states are those of run 08. DR-16 to DR-20 are
 findings on the plan of release 2.0, the compact derivative, and their
 states are those of runs 13 to 15. DR-21 to DR-25 are findings on the plan of
 release 3.0, the 1.25 GHz speed grade, and their states are those of runs 17
-and 18. Bench runs go through ``signoff run --only design,bench``, the
+and 18. DR-26 to DR-29 are findings on the plan of release 3.1, the RELEASE
+register as a metal-only ECO, and their states are those of runs 19 and 20. Bench runs go through ``signoff run --only design,bench``, the
 controller simulation through ``tools/clkctl_sim.sh`` and ``make
 clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
 ``make check-layout``.
@@ -363,3 +364,67 @@ clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
        Before the repair it missed by 20.1 ps at placement and by 27.9 ps
        routed, on three read-data flops of u_regs.u_regs_apb behind a
        fan-out of 28 and the APB read multiplexer (run 17)
+   * - DR-26
+     - Release 3.1. The draft put RELEASE at 0x040, which the locked undefined
+       address check of release 1.1's bench patch probes (every undefined
+       word below 0x100), so the locked bench would stop on it.
+     - blocking
+     - RELEASE is at 0x140 (word 80), which neither that check (undefined
+       words below 64, one-bit neighbours of defined words, at 64 and 128
+       points) nor the framing run's list probes.
+     - the locked bench (apb_rules and framing among its runs) on the 3.1 RTL
+       in the bench check and on the ECO netlist in the gate simulation; the
+       RELEASE bench ``tests/unit/release/run.sh`` (its neighbours test reads
+       0x100, 0x13C and 0x144) on the RTL and on the routed ECO netlist
+     - passes: the locked bench passes on the 3.1 RTL (18 of 18 bench items)
+       and the RELEASE bench passes its six tests on the RTL and on the ECO
+       netlist; on 3.0's RTL and routed netlist its four RELEASE tests fail
+       as they should (runs 19 and 20)
+   * - DR-27
+     - Release 3.1. A plain incremental detailed route also moves
+       neighbouring nets and the clock trunks, which the frozen clock_tree
+       item does not see, and the draft's frozen table held no layer.
+     - major
+     - The changed nets are routed on M2 to M5 in a scratch session in which
+       every other net is special wiring, and their wiring is spliced into
+       the edited database (``flow/eco_splice_route.tcl``). A changed net
+       with wires on M6 or M7 keeps them and gains a branch. The frozen table
+       holds M6, M7, V5, V6 and V7.
+     - ``scripts/eco_splice_check.py`` in the route step (every unchanged
+       net's wiring, the special nets and the M6 and M7 fill identical); the
+       frozen check with its layers; ``scripts/gds_layer_diff.py`` against
+       3.0's GDS; fast-domain slack of 3.0 against 3.1 per mode
+     - passes: 74,684 unchanged nets identical, the frozen check passes with
+       its layers (11 of 11 items), and M6, M7, V5, V6 and V7 have no changed
+       shape; fast-domain setup stays +15.3 ps and hold +6.2 ps against
+       3.0's +6.3 ps (runs 19 and 20)
+   * - DR-28
+     - Release 3.1. Committing 3.1's spare list in place of 3.0's, with 3.0's
+       views moved and its configuration not following them, breaks the
+       rebuilt check of ``make signoff-3.0``.
+     - major
+     - 3.0's views and spare list move to ``views/release-3.0``, and
+       ``signoff/txeq_g125.toml`` and ``make signoff-3.0`` (views into
+       ``build/views-3.0``, spare list with ``SPARE_RELEASE=3.0``) point
+       there. 3.1's list has its own rebuilt entry.
+     - ``make signoff-3.0`` in the clean clone of the 3.1 release
+     - see run 20
+   * - DR-29
+     - Release 3.1. The 800 ps test-mode reset bound into the pclk registers
+       was met in 3.0 only after sizing and buffering, and spare gates cannot
+       be sized or buffered.
+     - major
+     - The new terms join each read-data flop ahead of the reset gating where
+       the netlist allows it (bits 17, 21, 22, 23 and 26), or replace the
+       last inverter ahead of D with a gate that takes the reset from the
+       existing tree (bits 0 and 8, PSLVERR), so the reset path keeps its
+       depth; bit 9 alone gains one stage. Each gate sits in the free
+       cluster nearest what it drives, and the reset bound and the APB
+       endpoints are timed with estimated wires before routing.
+     - ``make g125-eco-layout`` stops unless the timing of the mapped
+       netlist passes (``scripts/eco_spare_timing.py``); shift and capture
+       slack of the reset bound in the 3.1 sign-off beside 3.0's
+     - passes: with estimated wires the shift and capture reset bound goes
+       from +214.4 to +175.3 ps (prdata[9], run 19); routed, the sign-off
+       gives +171.0 ps against 3.0's +220.2 ps, and the APB setup of the
+       changed flops stays above 4 ns (run 20)

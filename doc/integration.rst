@@ -6,27 +6,31 @@ You place four copies in the modem, one per transmit chain. Each copy takes
 samples on dsp_clk from the west edge, drives the DAC PHY on dac_clk from the
 east edge, and is programmed over APB from the north edge. This page gives
 what the top level must provide and what it receives. It describes release
-3.0, the 1.25 GHz speed grade of release 2.0: dsp_clk and dac_clk at 800 ps
-in every mode, with the function, ports, modes, register map, STATUS bits,
-die and pin places of 2.0, and spare cells for a later metal-only change.
-Release 2.0 is the compact derivative of release 1.1 on a die of 23,195 um2
-in place of 28,119.7 um2. Clock, power and timing figures come from run 18
-(the sign-off of release 3.0), unless a row names another run.
+3.1, which is release 3.0 with a read-only RELEASE register added in the
+metal layers alone (see Release 3.1). Release 3.0 is the 1.25 GHz speed grade
+of release 2.0: dsp_clk and dac_clk at 800 ps in every mode, with the
+function, ports, modes, register map, STATUS bits, die and pin places of 2.0,
+and spare cells for a later metal-only change. Release 2.0 is the compact
+derivative of release 1.1 on a die of 23,195 um2 in place of 28,119.7 um2.
+Clock, power and timing figures were measured on the release 3.0 layout in
+run 18 (its sign-off), unless a row names another run.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the release 3.0 layout, under
-``build/views``. The LEF, the Liberty models and the spare list are also
-committed in ``views/``, and the sign-off compares them with a fresh build.
-Release 3.0 drops into 2.0's place: its outline is 2.0's, and ``make views``
-checks that every one of 2.0's 174 pins is kept in the same shape, layer and
-place. A top built on 2.0 takes the new LEF unchanged and must time the
+``make views VIEW_VARIANT=g125_eco`` builds every view from the release 3.1
+layout, under ``build/views``. The LEF, the Liberty models and the spare list
+are also committed in ``views/``, and the sign-off compares them with a fresh
+build. Release 3.1 drops into 3.0's place with the same outline and pins, and
+its LEF is checked against 3.0's. Release 3.0 dropped into 2.0's place: its
+outline is 2.0's, and ``make views`` checked that every one of 2.0's 174 pins
+is kept in the same shape, layer and place. A top built on 2.0 takes the new LEF unchanged and must time the
 block again at 800 ps with the new models. Release 2.0 was a new hard block
 against 1.x: its outline and pin positions differ from those of 1.x, while
-each pin keeps its edge, layer and order. The release 2.0 views stay in
-``views/release-2.0``, the release 1.1 views in ``views/release-1.1`` and the
-release 1.0 views in ``views/release-1.0``.
+each pin keeps its edge, layer and order. The release 3.0 views stay in
+``views/release-3.0``, the release 2.0 views in ``views/release-2.0``, the
+release 1.1 views in ``views/release-1.1`` and the release 1.0 views in
+``views/release-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -59,16 +63,21 @@ release 1.0 views in ``views/release-1.0``.
      - the constraints the block is signed off with, self-contained
    * - spare cells
      - ``views/txeq_spares.csv``
-     - every spare cell with its master and place (see Spare cells)
+     - every spare cell with its master and place, and which spares release
+       3.1 uses and for what (see Spare cells)
 
 The SDC views give every port delay as a plain number, counted from the
 clock arrival at the register nearest the mean arrival, which a comment above
 each group names with its early and late values at SS. They source no file,
 and each is read back in a fresh OpenROAD session when it is built. The
-numbers hold for SS. On the release 1.1 views, input slacks agreed with the
-project's own constraints within 0.05 ps, and output slacks read 4 to 34 ps
-lower, because a plain number carries no reconvergence credit. That
-comparison was not repeated on the 2.0 and 3.0 views.
+numbers hold for SS. The clock arrivals behind them are measured in OpenROAD,
+the sign-off's timer. ``make views-sdc-compare`` times every port under the
+view and under the project's constraints. On the 3.1 views, input slacks
+agree within 0.04 ps, and output slacks read 31 to 47 ps lower, since a plain
+number counts from the reference register's early arrival and the check
+takes its late one. The 3.0 views are compared the same way in ``make
+g125-check``. Views of 3.0 built before 3.1 had their arrivals measured in
+the router's timer, and their input budgets read up to 2.8 ps optimistic.
 
 The Liberty models are written from constraints without the input driver, so
 that the driver of your own netlist is not counted twice. Their clock pins
@@ -95,9 +104,12 @@ models the two agree within 0.6 ps once the reconvergence credit is added
 back.
 
 Figures that depend on the SRAMs are estimates. The macros have typical
-Liberty only, derated by 10% at SS and FF, and their power is the figure that
-the specification gives for each macro. This covers every path into or out of
-a macro, the power figures and the IR drop.
+Liberty only, derated by 10% at SS and FF. The sign-off counts each macro's
+power twice over, its Liberty power and the figure that the limits give for
+it (2.222, 1.333 and 0.889 mW at 800 ps), so the power total and the IR drop
+are pessimistic. In 3.0's figure of 98.3 mW the timer's instances give 82.7
+mW and the added macro figures 15.6 mW. This covers every path into or out
+of a macro, the power figures and the IR drop.
 
 Pins
 ----
@@ -434,5 +446,46 @@ OAI21x1, XOR2x1, AO22x1 (in place of a MUX2, which the library lacks) and a
 DFFHQNx1, all RVT, with every input on the cluster's own TIELOx1 and every
 output open: 726 cells, 81.8 um2. The spare flops are clocked by the root
 gate that clocks their neighbours and are on no scan chain. The cell names
-are ``spare_ROW_COLUMN_KIND_N`` and ``views/txeq_spares.csv`` lists each with
-its master and place in um from the die's lower left corner.
+are ``spare_ROW_COLUMN_KIND_N``, and the spare list gives each with its
+master and place in um from the die's lower left corner. Release 3.0's list
+is ``views/release-3.0/txeq_spares.csv``. Release 3.1's list
+(``views/txeq_spares.csv``) also marks the spares that its change uses and
+what each one does.
+
+Release 3.1
+-----------
+
+Release 3.1 adds the read-only RELEASE register at APB byte address 0x140,
+which reads 0x04E2_0301: the dsp_clk rate of 1250 MHz at which the block is
+signed off, and the release number 3.1. Firmware reads it to tell 3.1 from
+earlier releases, which refuse the address. The interface specification
+gives its fields, its transfers and the rule for telling releases apart.
+Every other address behaves as in release 3.0.
+
+The change is made in the metal alone. Release 3.1 keeps 3.0's cells in the
+same places, fill included, and 3.0's ports, pins, outline, clocks, modes,
+scan chains, latency and datapath function. A top built on 3.0 therefore
+places 3.1 in the same way and takes its views in place of 3.0's.
+
+The new logic stands on 22 of 3.0's 726 spare cells, in 6 of its 66
+clusters, which leaves 704 spares free and 60 clusters untouched for a later
+change. It adds the RELEASE terms to the read-data flops of bits 0, 8, 9, 17,
+21, 22, 23 and 26 and to the PSLVERR flop. The spare list of 3.1 names each
+spare that is used and its purpose.
+
+The paths into these flops, the apb_presetn bound of shift and capture among
+them, are timed again on the routed 3.1 layout. The bound keeps +171.0 ps at
+SS (prdata[9], against 3.0's +220.2 ps at prdata[1]), the APB setup of the
+changed flops stays above 4 ns in func, and the block's worst setup (+15.3
+ps) and hold (+6.2 ps) are those of 3.0 within 0.1 ps.
+
+The clock, reset and power figures of this page are those of the 3.0 layout.
+On the 3.1 layout the insertion and skew are the same, the power at the
+workload (TT, 800 ps) is 98.3 mW as in 3.0, and the muted standard-cell power
+is 2.7% of the workload's.
+
+Only the metal and via layers M1 to M5 and V1 to V4 may change. M6, M7 and
+their vias, which carry the supply straps and the clock trunks, are those of
+3.0. A respin of 3.0 to 3.1 needs eight new masks: V1, M2, V2, M3, V3, M4, V4
+and M5. M1's shapes are cut differently at the changed pins but draw the same
+metal.

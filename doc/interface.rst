@@ -19,12 +19,12 @@ Ports
      - in
      - 1
      -
-     - datapath clock, 888.9 ps, from the system PLL
+     - datapath clock, 888.9 ps (releases 1.0 to 2.0) or 800 ps (3.0 and 3.1), from the system PLL
    * - dac_clk
      - in
      - 1
      -
-     - DAC PHY clock, 888.9 ps, any phase to dsp_clk
+     - DAC PHY clock, at the period of dsp_clk, any phase to it
    * - pclk
      - in
      - 1
@@ -208,6 +208,13 @@ Registers
      - 11:0
      - 1024, 0, 0, 0
      - recheck FIR coefficients, signed, 1024 = 1.0
+   * - 0x140
+     - RELEASE
+     - r
+     - 31:16 RATE_MHZ, 15:8 MAJOR, 7:0 MINOR
+     - 0x04E2_0301
+     - dsp_clk rate in MHz at which the block is signed off (1250), major
+       (3) and minor (1) release number, new in release 3.1
    * - 0x400 to 0x4FC
      - TAP[k]
      - w
@@ -221,9 +228,31 @@ bit clears it, writing 0 leaves it, and an event that sets a bit in the same
 pclk cycle as a clearing write leaves it set. FIFO_OVERFLOW and FIFO_UNDERFLOW
 are new in release 1.1 and read 0 in release 1.0.
 
-Unused bits read 0 and are ignored on write. Any other address, the tap
-addresses 0x500 to 0x5FC included, ends with ``apb_pslverr`` high, reads 0 and
-changes nothing. The RTL built at 128 points takes TAP[k] up to 0x5FC.
+Unused bits read 0 and are ignored on write. Any other address ends with
+``apb_pslverr`` high, reads 0 and changes nothing. This includes the tap
+addresses 0x500 to 0x5FC in every release, and 0x140 in releases 1.0 to 3.0,
+which have no RELEASE register. In release 3.1 the addresses 0x100, 0x13C
+and 0x144 near RELEASE are still undefined. The RTL built at 128 points takes
+TAP[k] up to 0x5FC.
+
+Release register
+----------------
+
+RELEASE is not a stored register but a constant on the read path. A read
+ends with no wait state and ``apb_pslverr`` low whatever state the dsp and
+dac sides are in, during their resets and with DSP_READY at 0 as well. A
+write ends the same way and changes nothing. As for every register, the byte
+offset is ignored (0x141 to 0x143 address RELEASE), and during apb_presetn
+RELEASE behaves as every other register does.
+
+To tell the releases apart, read 0x140. Release 3.1 returns 0x04E2_0301 with
+``apb_pslverr`` low. Releases 1.0, 1.1, 2.0 and 3.0 end the read with
+``apb_pslverr`` high and data 0. Releases 2.0 (1.125 GHz) and 3.0 (1.25 GHz)
+share one register map, so no register tells these two speed grades apart,
+and you must not program a 3.0 rate into a 2.0 part. A part that refuses
+0x140 is therefore not proven by this register to run at 1.25 GHz. Before
+you run such a part at the 3.0 rate, another source, such as the board's
+part number, must show that it is a 3.0 part.
 
 Transfer timing
 ---------------
@@ -237,7 +266,7 @@ Transfer timing
    * - read, any register
      - no wait state
      - no wait state
-   * - write STATUS
+   * - write STATUS, RELEASE
      - no wait state
      - no wait state
    * - write CTRL, CLIP_BASE to FIR_COEF3

@@ -1539,3 +1539,108 @@ and 2.0 list:
   draws, with no violation; at most 47 windows are unchecked (run 18).
 - The hand-off SDC views were not compared with the project's constraints
   as they were for 1.1.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with one read-only register, RELEASE, that lets
+firmware tell the release and the speed grade from the part. It is made as a
+metal-only change on 3.0's routed layout, on 3.0's spare cells. The
+configuration is ``signoff/txeq_g125_eco.toml``, the design file
+``g125_eco/design.json``.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: ``eco/release_3_1.patch`` changes ``txeq_regs_apb.sv`` alone, in a copy
+  of 3.0's sources at ``build/g125_eco/src``. Synthesis of that copy at
+  800 ps (``build/g125_eco/syn/txeq.v``) is the reference of the ECO netlist.
+- Layout: 3.0's cells stay in the same places, fill included, with the same
+  ports, pins, outline, clocks, modes, scan chains, latency and datapath
+  function. Only the metal and via layers M1 to M5 and V1 to V4 may change.
+  M6, M7 and their vias, which carry the supply straps and the clock trunks,
+  stay as 3.0 has them.
+- Views: the spare list of 3.1 (``views/txeq_spares.csv``) says which spares
+  are used and for what, and 3.0's list moves to
+  ``views/release-3.0/txeq_spares.csv``.
+
+Function
+~~~~~~~~
+
+RELEASE is at APB byte address 0x140 (word 80) and reads the constant
+0x04E2_0301: RATE_MHZ = 1250 in bits 31:16, the dsp_clk rate in MHz at which
+the block is signed off, MAJOR = 3 in bits 15:8 and MINOR = 1 in bits 7:0.
+Its reset value is the same constant, since nothing is stored. A read
+completes with no wait state and ``apb_pslverr`` low in every state of the
+dsp and dac sides, their resets and DSP_READY = 0 included, and during
+apb_presetn RELEASE behaves as every register does. A write completes the
+same way and changes nothing. Byte offsets are ignored as for every register,
+so 0x141 to 0x143 address RELEASE. Every other address behaves as in 3.0,
+and 0x100, 0x13C and 0x144 are still undefined. The interface specification
+gives the rule by which firmware tells 3.1 from the earlier releases.
+
+ECO on the spare cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new logic is written as gates on 3.0's netlist
+(``eco/release_3_1_gates.txt``). The read-data flops of bits 0, 8, 9, 17, 21,
+22, 23 and 26 and the PSLVERR flop take the new terms.
+``make g125-eco-layout`` maps the gates onto the
+free spares nearest their loads and connects them in a copy of 3.0's routed
+database. It then times the changed endpoints and the reset bound in every
+mode beside 3.0 with estimated wires, and goes on only when they pass. The
+changed nets are routed with every other wire held, their wiring is spliced
+into the edited database, and 3.0's fill is kept except the M5 fill shapes
+within 0.48 um of a new wire. The change uses 22 of the 726 spares, in 6 of
+the 66 clusters: 20 gates and two BUFx2 that carry the read strobe to the far
+clusters, since a single x1 gate over all of them broke the slew limit.
+
+The terms join each flop where its netlist allows. Bits 17, 21, 22, 23 and
+26 take an AO22 on both data pins of the AND3 whose third pin is the reset,
+so their reset path is 3.0's. Bits 0 and 8 and PSLVERR take an OAI21 or
+NOR2 in place of the inverter ahead of D, so the reset path keeps its depth.
+Bit 9 gains an AO22 behind its OAI21, one stage on the reset path. The
+apb_presetn bound of shift and capture falls from +214.4 to +175.3 ps under
+estimated wires (prdata[9]).
+
+The frozen table of the configuration holds 3.0's routed layout: its ports,
+pins, pin order, outline, cells and clock tree, and every wire and via on M6
+and M7.
+
+Verification of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RELEASE bench (``tests/unit/release/run.sh``, ``tb/release_tb.sv``)
+reads and writes RELEASE at every byte offset with no traffic, with either
+fast side in reset and on each pclk edge through the reload, around tap
+writes and swaps muted and in traffic, and during and after apb_presetn. It
+also checks that the addresses around RELEASE stay refused and that writes to
+RELEASE leave the register map and both tap sets as they were.
+``make g125-eco-check`` runs it on the RTL of ``g125_eco/design.json`` and on
+the routed netlist (``run.sh`` with the path of ``6_final.v``). With
+``RELEASE_EXPECT=3.0`` the RELEASE tests must fail and the others pass, which
+is how the bench is seen to fail on 3.0. The main bench runs on 3.1 as on 3.0,
+at 800 ps.
+
+Known and left open
+~~~~~~~~~~~~~~~~~~~
+
+- A part that refuses 0x140 may be a 2.0 or a 3.0 part, since the two share
+  one register map. The firmware needs another source, such as the board's
+  part number, before it runs a 3.0 part at 1.25 GHz.
+- The RELEASE bench runs on the routed netlist without delays, as the other
+  netlist benches do, so the timing of the changed flops rests on the timing
+  checks of the layout.
+- A respin needs eight new masks (V1, M2, V2, M3, V3, M4, V4 and M5). M1's
+  shapes are cut differently at changed pins but draw the same metal, and
+  V5, M6, V6 and M7 are unchanged.
+- Of the five mutants that survive the draw in txeq_regs_apb, two are killed
+  by new benches at the interface clocks, one is equivalent there, and the
+  early acknowledge of a back-to-back reload only moves the cycle in which
+  DSP_READY rises, which nothing specifies. The last two fail benches with
+  dsp_clk outside the interface rules.
+- The spares left free were not timed for any other use, and no second
+  metal-only change has been tried.
+
+Run 19 gives the mapping, the timing before routing and the masks, and run
+20 the clean sign-off of 3.1 and of the earlier releases.

@@ -281,3 +281,30 @@ clock tree, clocks are ideal and hold is not judged.
      - 67,964
      - 21,861
      - release 3.0 signed off from a clean checkout
+   * - 19
+     - 7c5d45b to 5ebc9bb
+     - release 3.1 in the working tree: the spare mapping, timing with
+       estimated wires, the held-wire route, the first sign-off of the ECO
+       layout (slew and port-buffer misses, fixed), the masks, the hand-off
+       debts of 3.0
+     - +15.3
+     - 0.0
+     - +6.2
+     - 0
+     - 0 router violations
+     - 68,235
+     - 21,861
+     - release 3.1: the RELEASE register on 3.0's spare cells
+   * - 20
+     - 9aa6c6d
+     - make signoff of release 3.1 from a fresh clone, PASS with every
+       project check; release run of 3.1; make signoff-3.0, -2.0, -1.1 and
+       -1.0 in the same clone (see the record); DRC on all 260 windows
+     - +15.3
+     - 0.0
+     - +6.2
+     - 0
+     - 0 violations on 260 of 260 windows
+     - 68,235
+     - 21,861
+     - release 3.1 signed off from a clean checkout

@@ -59,3 +59,18 @@ txeq_r2,setup_slack_ns,0.025259
 txeq_r2,synth_cells,62422
 txeq_r2,timed_endpoints,83714
 txeq_r2,wire_length_um,269157
+txeq_g125_eco,bench_latency_cycles,177
+txeq_g125_eco,bench_samples_per_cycle,1
+txeq_g125_eco,cell_area_um2,10473.5
+txeq_g125_eco,core_area_um2,21861.4
+txeq_g125_eco,die_area_um2,23195.1
+txeq_g125_eco,excepted_endpoints,2716
+txeq_g125_eco,exceptions,43
+txeq_g125_eco,hold_slack_ns,0.006186
+txeq_g125_eco,max_delays_ns,6.6
+txeq_g125_eco,period_ns,0.8
+txeq_g125_eco,power_mw,98.2986
+txeq_g125_eco,setup_slack_ns,0.015266
+txeq_g125_eco,synth_cells,64324
+txeq_g125_eco,timed_endpoints,83720
+txeq_g125_eco,wire_length_um,267015
