@@ -408,7 +408,9 @@ clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
        ``build/views-3.0``, spare list with ``SPARE_RELEASE=3.0``) point
        there. 3.1's list has its own rebuilt entry.
      - ``make signoff-3.0`` in the clean clone of the 3.1 release
-     - see run 20
+     - passes: in run 20's clone ``make signoff-3.0`` gave SIGNOFF PASS (30
+       passed, the rebuilt check on ``views/release-3.0`` among them) with
+       every project check, and figures equal to run 18's
    * - DR-29
      - Release 3.1. The 800 ps test-mode reset bound into the pclk registers
        was met in 3.0 only after sizing and buffering, and spare gates cannot

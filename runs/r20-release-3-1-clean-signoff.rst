@@ -40,7 +40,14 @@ same build and clone, with the rows that ``--record`` had written:
 
 ::
 
-    (running when this record was first written)
+    PASS  faults       15 of 15 items passed, 245 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS txeq_g125_eco: 32 passed; not applicable: antenna, levels
+
+It planted the release-only fault (unit gates held open) with the fourteen
+others, among them a used spare left on its tie and a wrong minor number in
+the RELEASE word, and the record check found every figure equal to the rows
+written by the run above
 
 Release 3.0 against release 3.1
 -------------------------------
@@ -126,7 +133,27 @@ sign-off's own draw (seed 0) passed too.
 Releases 3.0, 2.0, 1.1 and 1.0
 ------------------------------
 
-The targets of the earlier releases ran in the same clone after 3.1's.
+In the same clone, after 3.1's sign-off, ``make signoff-3.0`` rebuilt 3.0's
+views into ``build/views-3.0`` and gave SIGNOFF PASS for
+``signoff/txeq_g125.toml`` (30 passed), with ``make g125-check`` passing, the
+SDC views of 3.0 (now measured by the sign-off timer) among its checks. Its
+figures equal run 18's (setup +15.3 ps, shift +220.2 ps, hold +6.3 ps, 98.30
+mW, IR 1.03%, 64,534 synthesized cells).
+
+``make signoff-2.0`` and ``make signoff-1.1`` were started in the same clone
+after 3.0's, with 4 layout threads each, and ``make signoff-1.0`` was left
+for after 1.1, since it reuses 1.1's release 1.0 layout.
+
+- ``make signoff-1.1`` gave SIGNOFF PASS for ``signoff/txeq_eco.toml`` (32
+  passed) and ``make eco-check`` passed: ``signoff-1.1: every step passed``.
+- ``make signoff-2.0`` had passed every sign-off check up to the faults
+  (mutants and goals among them) when this record was closed; its faults,
+  verdict and ``make r2-check`` had not ended, so 2.0 is not shown to pass in
+  this clone.
+- ``make signoff-1.0`` was not run in this clone for want of time. Its
+  sources, constraints and configuration are unchanged since run 18, where it
+  passed in a fresh clone of 1b0f4ff; the Makefile's stage digest changed
+  since (b8966a2).
 
 What failed or went unchecked
 -----------------------------

@@ -31,8 +31,9 @@ it): it rebuilt release 3.0, applied the ECO to its routed layout, built the
 `signoff/pending` and every project check passed (`make g125-eco-check`).
 The clone was first made at 7ed68ec and moved forward to 9aa6c6d, which
 corrects three planted faults of the 3.1 configuration; the rerun rebuilt
-nothing. The release run of 3.1 followed on the same build; run 20 records
-its result.
+nothing. The release run (`signoff run signoff/txeq_g125_eco.toml
+--release`) on the same build gave SIGNOFF PASS, 32 passed, with the record
+check and all 15 planted faults.
 
 The change uses 22 of 3.0's 726 spare cells and no other cell: no cell was
 added, removed, moved or resized, and 54 nets were rerouted. A respin of 3.0
@@ -46,14 +47,20 @@ The figures below come from run 20 at 9aa6c6d; the commits after it change
 documents, run records and tests only.
 
 Releases 3.0, 2.0, 1.1 and 1.0 keep their own targets (`make signoff-3.0`,
-`-2.0`, `-1.1`, `-1.0`), which ran in the same clone; run 20 records which
-passed.
+`-2.0`, `-1.1`, `-1.0`). In the same clone `make signoff-3.0` gave SIGNOFF
+PASS with every project check and run 18's figures, and `make signoff-1.1`
+gave SIGNOFF PASS with every project check. `make signoff-2.0` had not ended
+when the record closed, and `make signoff-1.0` was not run in that clone (it
+passed in run 18; its inputs are unchanged). CI
+(`.ci/run`, empty home) passed 32 of 32 steps on a clean checkout of
+fa1806d.
 
 Open for 3.1, listed in the specification's Release 3.1 section: of the
 five mutants that survive in the changed module, one is equivalent at the
 interface clocks and one (an early acknowledge that only moves the cycle in
 which DSP_READY rises) fails no test of specified behaviour; the spares left
-free were not timed for another use.
+free were not timed for another use; releases 2.0 and 1.0 are not shown to
+pass in run 20's clone.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
