@@ -1642,7 +1642,8 @@ Known and left open
 - The spares left free were not timed for any other use, and no second
   metal-only change has been tried.
 - In run 20's clone, ``make signoff-3.0`` and ``make signoff-1.1`` passed;
-  ``make signoff-2.0`` had not ended when the record closed and ``make
+  ``make signoff-2.0`` gave SIGNOFF PASS but its project checks had not
+  ended when the record closed and ``make
   signoff-1.0`` was not run there.
 
 Run 19 gives the mapping, the timing before routing and the masks, and run

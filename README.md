@@ -49,8 +49,8 @@ documents, run records and tests only.
 Releases 3.0, 2.0, 1.1 and 1.0 keep their own targets (`make signoff-3.0`,
 `-2.0`, `-1.1`, `-1.0`). In the same clone `make signoff-3.0` gave SIGNOFF
 PASS with every project check and run 18's figures, and `make signoff-1.1`
-gave SIGNOFF PASS with every project check. `make signoff-2.0` had not ended
-when the record closed, and `make signoff-1.0` was not run in that clone (it
+gave SIGNOFF PASS with every project check. `make signoff-2.0` gave SIGNOFF PASS but its
+project checks had not ended when the record closed, and `make signoff-1.0` was not run in that clone (it
 passed in run 18; its inputs are unchanged). CI
 (`.ci/run`, empty home) passed 32 of 32 steps on a clean checkout of
 fa1806d.
