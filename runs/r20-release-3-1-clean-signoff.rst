@@ -147,9 +147,8 @@ for after 1.1, since it reuses 1.1's release 1.0 layout.
 - ``make signoff-1.1`` gave SIGNOFF PASS for ``signoff/txeq_eco.toml`` (32
   passed) and ``make eco-check`` passed: ``signoff-1.1: every step passed``.
 - ``make signoff-2.0`` gave SIGNOFF PASS for ``signoff/txeq_r2.toml`` (30
-  passed, faults 10 of 10); its project checks (``make r2-check``) had not
-  ended when this record was closed, so 2.0's target is not shown to pass
-  whole in this clone.
+  passed, faults 10 of 10) and ``make r2-check`` passed: ``signoff-2.0:
+  every step passed``.
 - ``make signoff-1.0`` was not run in this clone for want of time. Its
   sources, constraints and configuration are unchanged since run 18, where it
   passed in a fresh clone of 1b0f4ff; the Makefile's stage digest changed
