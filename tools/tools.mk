@@ -41,6 +41,13 @@ G125_ECO_SYN_NETLIST = $(G125_ECO_SYN_DIR)/txeq.v
 G125_ECO_SYN_CMD = gatesyn $(TOOLS_DIR)/synth.tcl -root $(PROJECT_ROOT) -design $(G125_ECO_DESIGN) \
                    -sdc constraints/g125/txeq_func.sdc -out $(G125_ECO_SYN_DIR) -points $(FFT_POINTS) -threads $(SYN_THREADS)
 
+# Synthesis of release 3.2 at 800 ps, with clock gating of the register banks
+G125_LP_DESIGN ?= g125_lp/design.json
+G125_LP_SYN_DIR ?= $(PROJECT_ROOT)/build/g125_lp/syn
+G125_LP_SYN_NETLIST = $(G125_LP_SYN_DIR)/txeq.v
+G125_LP_SYN_CMD = gatesyn $(TOOLS_DIR)/synth_lp.tcl -root $(PROJECT_ROOT) -design $(G125_LP_DESIGN) \
+                  -sdc constraints/g125/txeq_func.sdc -out $(G125_LP_SYN_DIR) -points $(FFT_POINTS) -threads $(SYN_THREADS)
+
 # Trial synthesis of one unit, for the area levers
 UNIT_SYN_CMD = gatesyn $(TOOLS_DIR)/unit_synth.tcl -points $(FFT_POINTS) -threads $(SYN_THREADS)
 
@@ -75,7 +82,7 @@ EQUIV_DESIGN ?= design.json
 EQUIV_PLACE_CMD = bash $(TOOLS_DIR)/equiv_place.sh $(PROJECT_ROOT) $(PLACED_NETLIST) $(EQUIV_DIR) \
                   $(SYN_DIR)/stages $(FFT_POINTS) $(EQUIV_THREADS) $(EQUIV_DESIGN)
 
-.PHONY: synth eco-synth r2-synth g125-synth g125-eco-synth sdc-check sim equiv equiv-synth
+.PHONY: synth eco-synth r2-synth g125-synth g125-eco-synth g125-lp-synth sdc-check sim equiv equiv-synth
 
 synth:
 	@mkdir -p $(SYN_DIR)
@@ -101,6 +108,11 @@ g125-eco-synth:
 	@mkdir -p $(G125_ECO_SYN_DIR)
 	( $(G125_ECO_SYN_CMD); echo $$? > $(G125_ECO_SYN_DIR)/synth.rc ) 2>&1 | tee $(G125_ECO_SYN_DIR)/synth.log
 	@exit $$(cat $(G125_ECO_SYN_DIR)/synth.rc)
+
+g125-lp-synth:
+	@mkdir -p $(G125_LP_SYN_DIR)
+	( $(G125_LP_SYN_CMD); echo $$? > $(G125_LP_SYN_DIR)/synth.rc ) 2>&1 | tee $(G125_LP_SYN_DIR)/synth.log
+	@exit $$(cat $(G125_LP_SYN_DIR)/synth.rc)
 
 sdc-check:
 	@mkdir -p $(SYN_DIR)/sdc
