@@ -6,13 +6,14 @@ export FLOW_HOME
 include tools/tools.mk
 
 # Layout variant: base is release 1.0, r2 is release 2.0, g125 is release
-# 3.0, each with its own netlist, settings, outline, constraints and stamps
+# 3.0 and g125_lp release 3.2, each with its own netlist, settings, outline,
+# constraints and stamps
 VARIANT ?= base
-SDC_DIR := $(PROJECT_ROOT)/constraints$(if $(filter g125,$(VARIANT)),/g125)
+SDC_DIR := $(PROJECT_ROOT)/constraints$(if $(filter g125 g125_lp,$(VARIANT)),/g125)
 
-# Release 3.0 runs the controller, idle, reset and scan-shift benches in
-# their 800 ps copies; the earlier variants keep the 888.9 ps benches
-BENCH_SUFFIX := $(if $(filter g125,$(VARIANT)),_800)
+# Releases 3.0 and 3.2 run the controller, idle, reset and scan-shift benches
+# in their 800 ps copies; the earlier variants keep the 888.9 ps benches
+BENCH_SUFFIX := $(if $(filter g125 g125_lp,$(VARIANT)),_800)
 
 include flow/sim_checks.mk
 include flow/power.mk
@@ -42,8 +43,14 @@ LAYOUT_NETLIST = $(G125_SYN_NETLIST)
 LAYOUT_OUTLINE := $(LAYOUT_DIR)/outline_g125.mk
 STAMPS := $(LAYOUT_DIR)/stamps/g125
 PICTURE_SUFFIX := _g125
+else ifeq ($(VARIANT),g125_lp)
+LAYOUT_CONFIG := $(PROJECT_ROOT)/flow/config_g125_lp.mk
+LAYOUT_NETLIST = $(G125_LP_SYN_NETLIST)
+LAYOUT_OUTLINE := $(LAYOUT_DIR)/outline_g125_lp.mk
+STAMPS := $(LAYOUT_DIR)/stamps/g125_lp
+PICTURE_SUFFIX := _g125_lp
 else
-$(error VARIANT must be base, r2 or g125)
+$(error VARIANT must be base, r2, g125 or g125_lp)
 endif
 RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/$(VARIANT)
 BASE_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/base
@@ -73,7 +80,7 @@ define digest
 	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv $@.$$$$ $@; echo "stamp: $(notdir $@) has new inputs"; fi
 endef
 
-.PHONY: FORCE floorplan place picture readme-picture signoff signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 early check-floorplan check-size ci clean-layout
+.PHONY: FORCE floorplan place picture readme-picture signoff signoff-3.1 signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 early check-floorplan check-size ci clean-layout
 
 FORCE:
 
@@ -88,7 +95,7 @@ $(SYN_NETLIST): $(STAMPS)/synth.sum
 
 # Floorplan: outline, pins, macros, scan swap, taps and grid
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(FLOW_SDC) $(LAYOUT_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,floorplan.py \
-  pins.tcl $(notdir $(MACRO_SCRIPT)) scan_swap.tcl pdn.tcl) $(if $(filter r2 g125,$(VARIANT)),$(PROJECT_ROOT)/flow/config.mk)
+  pins.tcl $(notdir $(MACRO_SCRIPT)) scan_swap.tcl pdn.tcl) $(if $(filter r2 g125 g125_lp,$(VARIANT)),$(PROJECT_ROOT)/flow/config.mk)
 MACRO_SCRIPT = $(shell sed -n 's/^export MACRO_PLACEMENT_TCL = $$(FLOW_DIR)\///p' $(LAYOUT_CONFIG))
 
 $(STAMPS)/floorplan.sum: FORCE $(LAYOUT_NETLIST)
@@ -102,7 +109,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement: global placement, scan stitching, repair and detailed placement
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl \
-  place_hooks.tcl spares.tcl)
+  place_hooks.tcl spares.tcl) $(if $(filter g125_lp,$(VARIANT)),$(PROJECT_ROOT)/flow/place_hooks_lp.tcl)
 
 $(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb
 	$(call digest,$(PLACE_INPUTS))
@@ -145,7 +152,7 @@ readme-picture: gds
 	/usr/bin/convert $(ROUTED_PICTURE) -resize 900x -colors 64 $(README_PICTURE)
 
 # Early sign-off of the constraints and taps on the placed layout
-EARLY_CONFIG := $(if $(filter g125,$(VARIANT)),signoff/txeq_g125.toml,$(if $(filter r2,$(VARIANT)),signoff/txeq_r2.toml,signoff/txeq.toml))
+EARLY_CONFIG := $(if $(filter g125_lp,$(VARIANT)),signoff/txeq_g125_lp.toml,$(if $(filter g125,$(VARIANT)),signoff/txeq_g125.toml,$(if $(filter r2,$(VARIANT)),signoff/txeq_r2.toml,signoff/txeq.toml)))
 
 early: $(PLACED_DEF)
 	signoff run $(EARLY_CONFIG) --early $(PLACED_DEF) --out $(LAYOUT_DIR)/early$(PICTURE_SUFFIX)
@@ -183,25 +190,90 @@ define signoff_pass
 mkdir -p $(PROJECT_ROOT)/build/release && signoff run $(1) -j $(LAYOUT_THREADS) $(2) 2>&1 | tee $(PROJECT_ROOT)/build/release/$(notdir $(1:.toml=.log)) && bash $(PROJECT_ROOT)/scripts/require_pass.sh $(PROJECT_ROOT)/build/release/$(notdir $(1:.toml=.log))
 endef
 
-# Release 3.1: rebuild release 3.0 to GDS, apply the metal-only ECO to its
-# routed layout, build the 3.1 views, and run the whole sign-off and the
-# project's own checks on the ECO layout. Only SIGNOFF PASS passes.
+# Release 3.2: rebuild release 3.0 to GDS for the frozen pins and the spare
+# grid, build release 3.2 from its RTL to GDS, build its views, and run the
+# whole sign-off and the project's own checks on it. Only SIGNOFF PASS passes.
 G125_MAKE = $(MAKE) --no-print-directory VARIANT=g125
+G125_LP_MAKE = $(MAKE) --no-print-directory VARIANT=g125_lp
 G125_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/g125
 G125_ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/g125_eco
+G125_LP_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/g125_lp
 
 signoff:
 	$(G125_MAKE) gds
+	$(G125_LP_MAKE) gds
+	$(G125_LP_MAKE) views VIEW_VARIANT=g125_lp
+	$(G125_MAKE) r2-extreme-bench
+	$(MAKE) --no-print-directory release-bench-3.2
+	$(G125_LP_MAKE) $(G125_LP_RESULTS)/3_place.def
+	$(MAKE) --no-print-directory spare-list SPARE_RELEASE=3.2
+	@failed=""; \
+	{ $(call signoff_pass,signoff/txeq_g125_lp.toml,--record); } || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory g125-lp-check || failed="$$failed g125-lp-check"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# The RELEASE bench of release 3.2: the locked bench with the value it
+# expects changed to 0x04E2_0302, for the sign-off's mutant and coverage runs
+.PHONY: release-bench-3.2
+
+release-bench-3.2: $(PROJECT_ROOT)/build/g125_lp/release_tb.sv
+
+$(PROJECT_ROOT)/build/g125_lp/release_tb.sv: $(PROJECT_ROOT)/tb/release_tb.sv
+	@mkdir -p $(@D)
+	sed "s/RELEASE_VALUE = 32'h04E2_0301;/RELEASE_VALUE = 32'h04E2_0302;/" $< > $@.new
+	grep -q "RELEASE_VALUE = 32'h04E2_0302;" $@.new
+	mv $@.new $@
+
+# The project's own checks on the release 3.2 layout, with the 800 ps benches
+G125_LP_CHECKS = VARIANT=g125_lp FINAL_RESULTS=$(G125_LP_RESULTS) SIM_CHECK_DEF=$(G125_LP_RESULTS)/6_final.def \
+  FLOORPLAN_CHECK_DEF=$(G125_LP_RESULTS)/6_final.def FLOW_OUTLINE=$(LAYOUT_DIR)/outline_g125_lp.mk \
+  SCAN_CHAIN_REPORT=$(LAYOUT_DIR)/reports/scan_chains_g125_lp.txt CLKCTL_NET_FINAL=$(G125_LP_RESULTS)/6_final.v \
+  SYN_DIR=$(G125_LP_SYN_DIR) POWER_WORKLOAD_BENCH=build/eco/src/tb/txeq_tb.sv RTL_ROOT=$(PROJECT_ROOT) \
+  RTL_DESIGN=$(G125_LP_DESIGN)
+
+.PHONY: g125-lp-check g125-lp-modes signoff-3.1
+
+# Insertion and skew in every mode, measured again on the routed layout
+g125-lp-modes:
+	rm -f $(LAYOUT_DIR)/stamps/g125_lp/modes.pass
+	$(G125_LP_MAKE) $(LAYOUT_DIR)/stamps/g125_lp/modes.pass
+
+g125-lp-check:
+	@failed=""; \
+	$(MAKE) --no-print-directory g125-lp-modes || failed="$$failed insertion-and-skew"; \
+	for target in check-floorplan check-layout check-density idle-ratio clkctl-net-sim scan-sim reset-x-sim; do \
+	  $(MAKE) --no-print-directory $$target $(G125_LP_CHECKS) || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory clkctl-sim VARIANT=g125_lp || failed="$$failed controller-simulation"; \
+	bash tests/unit/clip_pair/run.sh || failed="$$failed clip-and-recheck-pair"; \
+	$(MAKE) --no-print-directory spare-list SPARE_RELEASE=3.2 || failed="$$failed spare-list"; \
+	RELEASE_EXPECT=3.2 RELEASE_DESIGN=g125_lp/design.json bash tests/unit/release/run.sh || failed="$$failed release-rtl"; \
+	RELEASE_EXPECT=3.2 bash tests/unit/release/run.sh $(G125_LP_RESULTS)/6_final.v || failed="$$failed release-netlist"; \
+	bash tests/unit/lockstep_chip/run.sh || failed="$$failed lockstep-3.1"; \
+	$(G125_LP_MAKE) views-sdc-compare VIEW_VARIANT=g125_lp || failed="$$failed sdc-views"; \
+	if [ -n "$$failed" ]; then echo "g125-lp-check: failed:$$failed"; exit 1; fi; \
+	echo "g125-lp-check: every project check passed on the release 3.2 layout"
+
+# Release 3.1: rebuild release 3.0 to GDS, apply the metal-only ECO to its
+# routed layout, build the 3.1 views into build/views-3.1, and run the whole
+# sign-off and the project's own checks on the ECO layout. Only SIGNOFF PASS
+# passes. The committed 3.1 views name cd6b5b1, the last commit that changed
+# their layout's inputs.
+RELEASE_3_1_VIEWS = VIEW_VARIANT=g125_eco VIEWS_DIR=$(PROJECT_ROOT)/build/views-3.1 VIEW_SOURCE=cd6b5b1
+
+signoff-3.1:
+	$(G125_MAKE) gds
 	$(G125_MAKE) $(G125_ECO_SYN_NETLIST)
 	$(G125_MAKE) g125-eco-layout
-	$(G125_MAKE) views VIEW_VARIANT=g125_eco
+	$(G125_MAKE) views $(RELEASE_3_1_VIEWS)
 	$(G125_MAKE) r2-extreme-bench
 	$(MAKE) --no-print-directory spare-list
 	@failed=""; \
 	{ $(call signoff_pass,signoff/txeq_g125_eco.toml,--record); } || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory g125-eco-check || failed="$$failed g125-eco-check"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "signoff-3.1: failed:$$failed"; exit 1; fi; \
+	echo "signoff-3.1: every step passed"
 
 # Release 3.0: rebuild it to GDS, build its views into build/views-3.0, and
 # run its whole sign-off and the project's own checks on it. The committed
@@ -247,10 +319,15 @@ SPARE_LAYOUT := $(G125_RESULTS)
 SPARE_LIST := $(PROJECT_ROOT)/build/g125/spares.csv
 COMMITTED_SPARES := $(PROJECT_ROOT)/views/release-3.0/txeq_spares.csv
 SPARE_USED :=
+else ifeq ($(SPARE_RELEASE),3.2)
+SPARE_LAYOUT := $(G125_LP_RESULTS)
+SPARE_LIST := $(PROJECT_ROOT)/build/g125_lp/spares.csv
+COMMITTED_SPARES := $(PROJECT_ROOT)/views/txeq_spares.csv
+SPARE_USED :=
 else
 SPARE_LAYOUT := $(G125_ECO_RESULTS)
 SPARE_LIST := $(PROJECT_ROOT)/build/g125_eco/spares.csv
-COMMITTED_SPARES := $(PROJECT_ROOT)/views/txeq_spares.csv
+COMMITTED_SPARES := $(PROJECT_ROOT)/views/release-3.1/txeq_spares.csv
 SPARE_USED := --used $(PROJECT_ROOT)/build/g125_eco/used.csv
 endif
 
@@ -296,7 +373,7 @@ g125-eco-check:
 	$(MAKE) --no-print-directory spare-list || failed="$$failed spare-list"; \
 	bash tests/unit/release/run.sh || failed="$$failed release-rtl"; \
 	bash tests/unit/release/run.sh $(G125_ECO_RESULTS)/6_final.v || failed="$$failed release-netlist"; \
-	$(G125_MAKE) views-sdc-compare VIEW_VARIANT=g125_eco || failed="$$failed sdc-views"; \
+	$(G125_MAKE) views-sdc-compare $(RELEASE_3_1_VIEWS) || failed="$$failed sdc-views"; \
 	if [ -n "$$failed" ]; then echo "g125-eco-check: failed:$$failed"; exit 1; fi; \
 	echo "g125-eco-check: every project check passed on the release 3.1 layout"
 
@@ -392,12 +469,13 @@ clean-layout:
 -include flow/r2.mk
 -include flow/g125.mk
 -include flow/g125_eco.mk
+-include flow/g125_lp.mk
 
 # The controller bench on the RTL. Release 3.0 takes the controller from its
 # design file, in the patched copy made first from rtl/, and runs the 800 ps
 # copy of the bench.
 .PHONY: clkctl-sim
 
-clkctl-sim: $(if $(filter g125,$(VARIANT)),$(ECO_DESIGN))
-	$(if $(filter g125,$(VARIANT)),CLKCTL_DESIGN=$(G125_DESIGN) CLKCTL_BENCH=tb/clkctl_tb_800.sv \
+clkctl-sim: $(if $(filter g125 g125_lp,$(VARIANT)),$(ECO_DESIGN))
+	$(if $(filter g125 g125_lp,$(VARIANT)),CLKCTL_DESIGN=$(G125_DESIGN) CLKCTL_BENCH=tb/clkctl_tb_800.sv \
 	  CLKTB_BUILD=$(PROJECT_ROOT)/build/clktb_800) bash tools/clkctl_sim.sh

@@ -18,7 +18,7 @@ $(FILL_LAYERS): $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 # Build the clock tree and repair timing on it
 CTS_INPUTS = $(RESULTS)/3_place.odb $(LAYOUT_CONFIG) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,cts_prepare.tcl \
   cts_repair.tcl eco_shift.tcl route_figures.tcl scan_reorder.tcl) \
-  $(SDC_DIR)/txeq_shift.sdc
+  $(SDC_DIR)/txeq_shift.sdc $(if $(filter g125_lp,$(VARIANT)),$(addprefix $(PROJECT_ROOT)/flow/,cts_prepare_lp.tcl cts_repair_lp.tcl))
 
 $(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb
 	$(call digest,$(CTS_INPUTS))
@@ -34,7 +34,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 cts: $(RESULTS)/4_cts.odb
 
 # Route globally and in detail, then place the filler cells
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_ROOT)/flow/,route_global.tcl route_detail.tcl)
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_ROOT)/flow/,route_global.tcl route_detail.tcl) \
+  $(if $(filter g125_lp,$(VARIANT)),$(PROJECT_ROOT)/flow/route_global_lp.tcl)
 
 $(STAMPS)/route.sum: FORCE $(RESULTS)/4_cts.odb
 	$(call digest,$(ROUTE_INPUTS))

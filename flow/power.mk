@@ -13,7 +13,7 @@ POWER_CORNER ?= TT
 # The workload run, which a muted bench can replace to see the check fail
 POWER_WORKLOAD_BENCH ?= tb/txeq_tb.sv
 POWER_WORKLOAD_TOP ?= txeq_tb
-POWER_WORKLOAD_ARGS ?= +test=workload$(if $(filter g125,$(VARIANT)), +period_ns=0.8)
+POWER_WORKLOAD_ARGS ?= +test=workload$(if $(filter g125 g125_lp,$(VARIANT)), +period_ns=0.8)
 
 # The idle bench of the variant's clock period
 IDLE_BENCH ?= tb/idle_tb$(BENCH_SUFFIX).sv

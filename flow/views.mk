@@ -4,11 +4,12 @@ VIEWS_DIR := $(PROJECT_ROOT)/build/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_THREADS ?= 4
 
-# Views come from the release 3.0 layout unless VIEW_VARIANT names g125_eco
-# (release 3.1), r2 (release 2.0), eco (release 1.1) or base (release 1.0)
+# Views come from the release 3.0 layout unless VIEW_VARIANT names g125_lp
+# (release 3.2), g125_eco (release 3.1), r2 (release 2.0), eco (release 1.1)
+# or base (release 1.0)
 VIEW_VARIANT ?= g125
 VIEW_SOURCE_DIR := $(LAYOUT_DIR)/results/asap7/txeq/$(VIEW_VARIANT)
-VIEW_CONFIG := $(PROJECT_ROOT)/flow/$(if $(filter r2 g125,$(VIEW_VARIANT)),config_$(VIEW_VARIANT).mk,$(if $(filter g125_eco,$(VIEW_VARIANT)),config_g125.mk,config.mk))
+VIEW_CONFIG := $(PROJECT_ROOT)/flow/$(if $(filter r2 g125 g125_lp,$(VIEW_VARIANT)),config_$(VIEW_VARIANT).mk,$(if $(filter g125_eco,$(VIEW_VARIANT)),config_g125.mk,config.mk))
 VIEW_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(VIEW_CONFIG) NUM_CORES=$(VIEW_THREADS) FLOW_VARIANT=$(VIEW_VARIANT)
 
 # Views are made from the final results alone and never start the layout
@@ -19,8 +20,8 @@ VIEW_NEED_LAYOUT = @for file in $(VIEW_RESULTS); do \
 
 # The source commit is the last one of the layout's inputs, so that
 # committing the views does not change it
-VIEW_SOURCE = $(shell git -C $(PROJECT_ROOT) log -1 --format=%h -- rtl r2 g125 g125_eco constraints flow tools design.json \
-  eco scripts/eco_cones.py scripts/spare_eco.py scripts/eco_splice_check.py)
+VIEW_SOURCE = $(shell git -C $(PROJECT_ROOT) log -1 --format=%h -- rtl r2 g125 g125_eco g125_lp constraints flow tools \
+  design.json eco scripts/eco_cones.py scripts/spare_eco.py scripts/eco_splice_check.py)
 
 # Timing models by mode and corner, with the corner's Liberty
 VIEW_MODELS := func_ss func_ff func_tt shift_ss shift_ff capture_ss capture_ff
@@ -111,7 +112,7 @@ $(VIEWS_DIR)/txeq.lef $(VIEWS_DIR)/txeq_pg.v &: $(STAMPS)/views_$(VIEW_VARIANT)_
 	python3 $(PROJECT_ROOT)/scripts/check_views.py lef --lef $(VIEWS_DIR)/txeq.lef.new --def $(VIEW_SOURCE_DIR)/6_final.def \
 	  $(if $(filter eco,$(VIEW_VARIANT)),--release $(PROJECT_ROOT)/views/release-1.0/txeq.lef) \
 	  $(if $(filter g125,$(VIEW_VARIANT)),--release $(PROJECT_ROOT)/views/release-2.0/txeq.lef) \
-	  $(if $(filter g125_eco,$(VIEW_VARIANT)),--release $(PROJECT_ROOT)/views/release-3.0/txeq.lef)
+	  $(if $(filter g125_eco g125_lp,$(VIEW_VARIANT)),--release $(PROJECT_ROOT)/views/release-3.0/txeq.lef)
 	mv $(VIEWS_DIR)/txeq.lef.new $(VIEWS_DIR)/txeq.lef
 
 # Timing models, one session a mode and corner
