@@ -2,6 +2,7 @@
 # RELEASE register tests
 # Usage: run.sh [NETLIST]. Without a netlist the tests run on the RTL of RELEASE_DESIGN.
 # RELEASE_EXPECT=3.0 expects the RELEASE tests to fail and the others to pass.
+# RELEASE_EXPECT=3.2 runs a copy of the bench that expects 0x04E2_0302.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -34,10 +35,23 @@ else
 fi
 case "$expect" in
   3.1) echo "release: every test must pass" ;;
+  3.2) echo "release: every test must pass, with RELEASE at 0x04E2_0302" ;;
   3.0) echo "release: the RELEASE tests must fail and neighbours and readback pass, as on release 3.0" ;;
-  *) echo "release: RELEASE_EXPECT must be 3.1 or 3.0"; exit 1 ;;
+  *) echo "release: RELEASE_EXPECT must be 3.2, 3.1 or 3.0"; exit 1 ;;
 esac
 mkdir -p "$work"
+
+# Make the 3.2 copy of the bench, which differs only in the value it expects
+if [ "$expect" = 3.2 ]; then
+  work=${work}_3.2
+  mkdir -p "$work"
+  sed "s/RELEASE_VALUE = 32'h04E2_0301;/RELEASE_VALUE = 32'h04E2_0302;/" "$bench" > "$work/release_tb.sv"
+  if ! grep -q "RELEASE_VALUE = 32'h04E2_0302;" "$work/release_tb.sv"; then
+    echo "release: FAIL, the bench's RELEASE_VALUE line was not found"
+    exit 1
+  fi
+  bench=$work/release_tb.sv
+fi
 
 # Run each test in its own simulation, one thread each
 unexpected=0
