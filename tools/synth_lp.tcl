@@ -35,10 +35,10 @@ foreach library $libraries { read_liberty $library }
 # DFFHQx4 has no scan twin. SLVT is kept for the clock tree and repair, which share a 35% cap.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL}
 
-# Take every flop from the first Vt
-# Synthesis mixes the Vts freely and would pick RVT flops for leakage, where the layout flow expects
-# flops and clock buffers of the first Vt.
-set_dont_use {DFF*_ASAP7_75t_R}
+# Take every flop from RVT
+# An LVT flop draws about 0.12 uW more than an RVT one at full load, 1.3 mW over the block, and most
+# flops have the setup slack for the slower clock to output. Repair moves the others to a faster Vt.
+set_dont_use {DFF*_ASAP7_75t_L}
 
 # Name the reset ports
 set_reset_inputs {dsp_rst_n dac_rst_n apb_presetn}
