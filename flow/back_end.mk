@@ -34,8 +34,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 cts: $(RESULTS)/4_cts.odb
 
 # Route globally and in detail, then place the filler cells
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_ROOT)/flow/,route_global.tcl route_detail.tcl) \
-  $(if $(filter g125_lp,$(VARIANT)),$(PROJECT_ROOT)/flow/route_global_lp.tcl)
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_ROOT)/flow/,route_global.tcl route_detail.tcl)
 
 $(STAMPS)/route.sum: FORCE $(RESULTS)/4_cts.odb
 	$(call digest,$(ROUTE_INPUTS))

@@ -91,6 +91,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair_lp.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair after the tree and at global route
+# Repair at global route sizes all cells together and moves about 7,000 of
+# them to SLVT for misses of a few ps, which costs about 0.4 to 0.8 mW at
+# full load. Without threshold moves it sized and buffered instead, and the
+# layout reached 55.7% of the core at global route alone and 56.1% in every
+# stage, against 55.5% at most, so the moves stay.
 # The macros' 50 ps hold is in their Liberty. The margin covers what the
 # extracted wires take off the estimated hold slack, about 4 ps here.
 export HOLD_SLACK_MARGIN = 10
@@ -109,11 +114,7 @@ export SHIFT_SETUP_SLACK_MARGIN = 20
 export SCAN_REORDER = 1
 
 # Global and detailed route
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global_lp.tcl
-# Setup slack kept at global route when cells go back to slower thresholds.
-# Detailed routing has given 10 to 45 ps back on this kit, and the first
-# 3.2 layout gained 6.7 ps from global route to its end.
-export RECOVER_SETUP_MARGIN = 10
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail.tcl
 
 # Finish
