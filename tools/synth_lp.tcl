@@ -154,7 +154,13 @@ puts $handle "golden_x: $golden_x"
 puts $handle "coarse_cells: true"
 puts $handle "clock: \['dsp_clk', 'dac_clk', 'pclk', 'scan_clk'\]"
 puts $handle "control_rule: off"
-puts $handle "hints: \['$here/stages'\]"
+# With clock gating the hints folder holds the stages, and the job reads each gate as the enable of its bank
+if {[dict get $options -gating]} {
+    puts $handle "hints: \['$here/hints'\]"
+    puts $handle "clock_gates: as_enables"
+} else {
+    puts $handle "hints: \['$here/stages'\]"
+}
 puts $handle "threads: [dict get $options -threads]"
 puts $handle "budget_wall_s: 3600"
 puts $handle "report_json: '$here/equiv.json'"
