@@ -34,7 +34,10 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 cts: $(RESULTS)/4_cts.odb
 
 # Route globally and in detail, then place the filler cells
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_ROOT)/flow/,route_global.tcl route_detail.tcl)
+# Release 3.2's settings also steer the repair at global route, so its stamp
+# takes them in.
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_ROOT)/flow/,route_global.tcl route_detail.tcl) \
+  $(if $(filter g125_lp,$(VARIANT)),$(LAYOUT_CONFIG))
 
 $(STAMPS)/route.sum: FORCE $(RESULTS)/4_cts.odb
 	$(call digest,$(ROUTE_INPUTS))
