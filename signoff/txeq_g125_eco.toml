@@ -191,23 +191,24 @@ scheme = "synchroniser"
 from = ["u_regs.u_regs_apb.u_slip_sync.stage2"]
 reason = "The acknowledges of the slip requests, back from pclk to dac_clk. Each is the synchronized request and is held until the request falls."
 
-# Committed hand-off views of release 3.1, equal to the ones that make views builds
+# Committed hand-off views of release 3.1, equal to the ones that make
+# signoff-3.1 builds into build/views-3.1
 [[rebuilt]]
-committed = "views/txeq.lef"
-built = "build/views/txeq.lef"
+committed = "views/release-3.1/txeq.lef"
+built = "build/views-3.1/txeq.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "views/release-3.1/*.lib"
+built = "build/views-3.1/*.lib"
 
 [[rebuilt]]
-committed = "views/model_check.txt"
-built = "build/views/model_check.txt"
+committed = "views/release-3.1/model_check.txt"
+built = "build/views-3.1/model_check.txt"
 
 # The committed spare list of release 3.1, with the spares the ECO uses,
 # equal to the one that make spare-list writes from the ECO layout
 [[rebuilt]]
-committed = "views/txeq_spares.csv"
+committed = "views/release-3.1/txeq_spares.csv"
 built = "build/g125_eco/spares.csv"
 
 # Own checks, each seen to fail on a planted fault

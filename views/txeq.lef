@@ -1,4 +1,4 @@
-# make views with flow/views_abstract.tcl, source commit cd6b5b1
+# make views with flow/views_abstract.tcl, source commit 6b94817
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
