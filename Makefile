@@ -255,6 +255,20 @@ g125-lp-check:
 	if [ -n "$$failed" ]; then echo "g125-lp-check: failed:$$failed"; exit 1; fi; \
 	echo "g125-lp-check: every project check passed on the release 3.2 layout"
 
+# Draw the release 3.2 layout with its new clock gates marked: the 18 macro
+# gates and the 51 bank gates, every clock gate outside the clock controllers
+G125_LP_PICTURE := $(PROJECT_ROOT)/doc/images/txeq_routed_g125_lp.png
+.PHONY: g125-lp-picture
+
+g125-lp-picture: $(G125_LP_RESULTS)/6_final.gds $(PROJECT_ROOT)/scripts/eco_picture.py
+	@mkdir -p $(PROJECT_ROOT)/build/g125_lp $(dir $(G125_LP_PICTURE))
+	grep -oE '^ +- +[^ ]+ ICG[^ ]+' $(G125_LP_RESULTS)/6_final.def | awk '{print $$2}' \
+	  | grep -v '^u_clkctl\.' > $(PROJECT_ROOT)/build/g125_lp/new_gates.txt
+	test "$$(wc -l < $(PROJECT_ROOT)/build/g125_lp/new_gates.txt)" -eq 69
+	"$${PYTHON_EXE:-python3}" $(PROJECT_ROOT)/scripts/eco_picture.py --def $(G125_LP_RESULTS)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef --cells $(PROJECT_ROOT)/build/g125_lp/new_gates.txt \
+	  --macro-names --out $(G125_LP_PICTURE) --size 1800
+
 # Release 3.1: rebuild release 3.0 to GDS, apply the metal-only ECO to its
 # routed layout, build the 3.1 views into build/views-3.1, and run the whole
 # sign-off and the project's own checks on the ECO layout. Only SIGNOFF PASS

@@ -74,6 +74,24 @@ step reset_x_sim make -s reset-x-sim VARIANT=g125 SIM_CHECK_DEF=$G125/3_place.de
 step clkctl_net_sim make -s clkctl-net-sim VARIANT=g125 SYN_DIR=$PWD/build/g125/syn \
   CLKCTL_NET_FINAL=$G125/3_place.v
 
+# Release 3.2: benches, lockstep against 3.1, units, synthesis and equivalence, then placement
+G125_LP=$PWD/build/flow/results/asap7/txeq/g125_lp
+step release_bench_32 make -s release-bench-3.2
+step g125_lp_bench verdict_ok build/ci/g125_lp_bench.signoff.log signoff run signoff/txeq_g125_lp.toml --only design,bench,coverage --out build/ci/signoff-g125-lp-bench
+step release_rtl_32 env RELEASE_BUILD=$PWD/build/ci/release RELEASE_EXPECT=3.2 RELEASE_DESIGN=g125_lp/design.json bash tests/unit/release/run.sh
+step lockstep_chip env LOCKSTEP_BUILD=$PWD/build/ci/lockstep_chip bash tests/unit/lockstep_chip/run.sh
+step mutants_32 env MUTANTS_32_BUILD=$PWD/build/ci/mutants_32 bash tests/unit/mutants_32/run.sh
+step g125_lp_synth make -s $PWD/build/g125_lp/syn/txeq.v
+step lp_units env LP_UNITS_CHIP=0 LP_UNITS_BUILD=$PWD/build/ci/lp_units bash tests/unit/lp_units/run.sh
+step place_lp make -s place VARIANT=g125_lp
+step early_lp verdict_ok build/ci/early_lp.signoff.log make -s early VARIANT=g125_lp
+step floorplan_lp make -s check-floorplan VARIANT=g125_lp
+step spares_lp python3 scripts/spare_list.py --def $G125_LP/3_place.def --netlist $G125_LP/3_place.v
+step scan_sim_lp make -s scan-sim VARIANT=g125_lp SIM_CHECK_DEF=$G125_LP/3_place.def \
+  SCAN_CHAIN_REPORT=$PWD/build/flow/reports/scan_chains_g125_lp.txt
+step clkctl_net_sim_lp make -s clkctl-net-sim VARIANT=g125_lp SYN_DIR=$PWD/build/g125_lp/syn \
+  CLKCTL_NET_FINAL=$G125_LP/3_place.v
+
 if [ $failed -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
 fi
