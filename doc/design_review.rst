@@ -13,7 +13,9 @@ findings on the plan of release 2.0, the compact derivative, and their
 states are those of runs 13 to 15. DR-21 to DR-25 are findings on the plan of
 release 3.0, the 1.25 GHz speed grade, and their states are those of runs 17
 and 18. DR-26 to DR-29 are findings on the plan of release 3.1, the RELEASE
-register as a metal-only ECO, and their states are those of runs 19 and 20. Bench runs go through ``signoff run --only design,bench``, the
+register as a metal-only ECO, and their states are those of runs 19 and 20.
+DR-30 to DR-34 are findings on the plan of release 3.2, the power recovery
+at 1.25 GHz, and their states are those of runs 21 and 22. Bench runs go through ``signoff run --only design,bench``, the
 controller simulation through ``tools/clkctl_sim.sh`` and ``make
 clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
 ``make check-layout``.
@@ -430,3 +432,73 @@ clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
        from +214.4 to +175.3 ps (prdata[9], run 19); routed, the sign-off
        gives +171.0 ps against 3.0's +220.2 ps, and the APB setup of the
        changed flops stays above 4 ns (run 20)
+   * - DR-30
+     - Release 3.2. One gate per macro, open in any cycle with a read or a
+       write, idles only on the shadow tap set at full load (about 7 mW),
+       and leaves the rest of the 128 mW bar to levers worth a few mW each.
+     - major
+     - Each macro clock pin gets its own gate, rclk and wclk apart, opened by
+       the read, write or select enable flop that already drives the macro.
+     - the project's window power run (``scripts/window_power.py``) per
+       macro clock pin on 3.1 and on 3.2, and the sign-off's power check in
+       the window
+     - passes: in the window u_blk's write clocks rise 0.25 times a cycle,
+       u_rbuf's read clock 0.5 and the shadow set's clocks never; macro
+       Liberty power falls from 62.16 to 48.70 mW, 13.47 mW (run 21)
+   * - DR-31
+     - Release 3.2. A bank behind a clock gate opened by its load enable
+       alone misses its synchronous reset, so a mute leaves u_rchk's lambda
+       and queue stale and apb_presetn leaves the firmware's CLIP_BASE,
+       PEAK_LIMIT and FIR_COEF0.
+     - major
+     - Synthesis builds each gate's enable from every term that loads the
+       bank, the synchronous reset included (u_rchk's nine gates take dp_rst,
+       u_dfifo's write pointer its clear); each gated unit is proved against
+       its RTL with the reset in.
+     - the locked resets run and reset-X bench, the whole-chip lockstep
+       against 3.1 (a mute right after clipped blocks, apb_presetn alone,
+       each reset mid-stream), the unit proofs of ``tests/unit/lp_units``
+       and its planted gate without its reset
+     - passes: lockstep 23 of 23, unit proofs of seven gated units exit 0,
+       and the planted u_rchk gate without dp_rst is disproved; the proof of
+       the whole netlist stays undecided (runs 21 and 22)
+   * - DR-32
+     - Release 3.2. The new gate level has no share of the clock budget: the
+       tree builder pads the plain leaves to the gated ones, and 3.0's tree
+       repair would hang each macro pin behind its gate on a leaf buffer of
+       its own.
+     - major
+     - Each macro gate stands beside its pin and hangs on the leaf net of its
+       unit's tree that brings the macro pin to its registers' mean arrival,
+       in the place of a leaf buffer (``flow/cts_prepare_lp.tcl``,
+       ``flow/cts_repair_lp.tcl``). The bank gates sit at the leaves, which
+       the tree builder balances against the plain ones.
+     - insertion and skew per fast domain after the tree on the first trial
+       placement and on the routed layout in every mode, and the hold
+       buffer count by cause (``scripts/hold_causes.py``)
+     - passes after one fix: the first trial, with the gates left where
+       placement put them, gave 366 ps and 140 ps skew and 3,816 hold
+       buffers; the release layout gives dsp_clk 263.1 ps and 49.1 ps in
+       func and capture and scan_clk 287.9 ps and 51.9 ps in shift, with
+       1,017 hold buffers as in 3.0 (run 21)
+   * - DR-33
+     - Release 3.2. The integration notes give the block's IR drop at the
+       run average and leave the top 1.5%, so at full load a top built to
+       them would sum to about 2.8% against 2.5%.
+     - major
+     - The notes give each release's drop in the window and the top's share
+       as 2.5% less that figure.
+     - the sign-off IR check in the window on 3.0, 3.1 and 3.2
+     - passes: 3.0 and 3.1 drop 1.43% at full load, which leaves the top
+       1.07%; 3.2's figure is in run 22 and the notes
+   * - DR-34
+     - Release 3.2. Circular delay lines need about 200 um2 of read
+       multiplexers and word gates, and 3.1 already places at 54.97% of a
+       fixed core against 54% within 1.5 points.
+     - major
+     - Each lever is judged on area at placement. The bank gates take out
+       recirculating multiplexers, and the lines were not built.
+     - the layout check (utilization) on each trial
+     - passes: the release layout stands at 55.26%; two trials without
+       threshold moves in repair reached 55.65% and 56.12% and were
+       dropped, and the delay lines were left out (run 21)

@@ -6,23 +6,27 @@ You place four copies in the modem, one per transmit chain. Each copy takes
 samples on dsp_clk from the west edge, drives the DAC PHY on dac_clk from the
 east edge, and is programmed over APB from the north edge. This page gives
 what the top level must provide and what it receives. It describes release
-3.1, which is release 3.0 with a read-only RELEASE register added in the
-metal layers alone (see Release 3.1). Release 3.0 is the 1.25 GHz speed grade
+3.2, which has 3.1's function, ports, pins, outline and register map with
+less power at full load (see Release 3.2). Release 3.1 is release 3.0 with a
+read-only RELEASE register added in the metal layers alone (see Release
+3.1). Release 3.0 is the 1.25 GHz speed grade
 of release 2.0: dsp_clk and dac_clk at 800 ps in every mode, with the
 function, ports, modes, register map, STATUS bits, die and pin places of 2.0,
 and spare cells for a later metal-only change. Release 2.0 is the compact
 derivative of release 1.1 on a die of 23,195 um2 in place of 28,119.7 um2.
 Clock, power and timing figures were measured on the release 3.0 layout in
-run 18 (its sign-off), unless a row names another run.
+run 18 (its sign-off), unless a row names another run; the Release 3.2
+section gives 3.2's.
 
 Hand-off views
 --------------
 
-``make views VIEW_VARIANT=g125_eco`` builds every view from the release 3.1
-layout, under ``build/views``. The LEF, the Liberty models and the spare list
-are also committed in ``views/``, and the sign-off compares them with a fresh
-build. Release 3.1 drops into 3.0's place with the same outline and pins, and
-its LEF is checked against 3.0's. Release 3.0 dropped into 2.0's place: its
+``make VARIANT=g125_lp views VIEW_VARIANT=g125_lp`` builds every view from
+the release 3.2 layout, under ``build/views``. The LEF, the Liberty models
+and the spare list are also committed in ``views/``, and the sign-off
+compares them with a fresh build. Releases 3.2 and 3.1 drop into 3.0's place
+with the same outline and pins, and their LEFs are checked against 3.0's.
+Release 3.1's views are in ``views/release-3.1``. Release 3.0 dropped into 2.0's place: its
 outline is 2.0's, and ``make views`` checked that every one of 2.0's 174 pins
 is kept in the same shape, layer and place. A top built on 2.0 takes the new LEF unchanged and must time the
 block again at 800 ps with the new models. Release 2.0 was a new hard block
@@ -63,8 +67,9 @@ release 1.1 views in ``views/release-1.1`` and the release 1.0 views in
      - the constraints the block is signed off with, self-contained
    * - spare cells
      - ``views/txeq_spares.csv``
-     - every spare cell with its master and place, and which spares release
-       3.1 uses and for what (see Spare cells)
+     - every spare cell with its master and place (see Spare cells); release
+       3.1's list in ``views/release-3.1`` also says which spares it uses and
+       for what
 
 The SDC views give every port delay as a plain number, counted from the
 clock arrival at the register nearest the mean arrival, which a comment above
@@ -410,31 +415,51 @@ changes; in 3.0 the bound holds with +220 ps in shift and capture (run 18).
 Power
 -----
 
+The workload run of the bench spends about a third of its time configuring,
+so its average understates what a streaming chain draws. Full load is the
+window from 5,500 to 13,500 ns of that run, where every unit works. Plan the
+supply and the heat for the full-load figure.
+
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
+   * - Figure, TT, 800 ps
+     - 3.0 and 3.1
+     - 3.2
      - Source
-   * - Power at the workload, TT, 800 ps
-     - 98.3 mW (2.0 at 888.9 ps: 90.0 mW)
-     - sign-off, run 18
-   * - Standard-cell power, sustained workload, TT, 800 ps
-     - 63.0 mW (2.0: 55.0 mW)
-     - ``make idle-ratio VARIANT=g125``, run 18
-   * - Standard-cell power, muted with clocks running, TT, 800 ps
-     - 1.67 mW, 2.7% of the workload (limit 15%)
-     - ``make idle-ratio VARIANT=g125``, run 18
-   * - Static IR drop of the block, each rail
-     - 1.03% of 0.7 V (7.2 mV), with the macro powers scaled by 1.25/1.125
-     - sign-off, run 18
+   * - Power at full load
+     - 140.2 mW
+     - 126.8 mW
+     - sign-off in the window, runs 21 and 22
+   * - Power, workload run average
+     - 98.3 mW
+     - P32_AVG mW
+     - sign-off over the whole run, runs 18, 20 and 22
+   * - Standard-cell power, muted with clocks running
+     - 1.67 mW, 2.7% of the workload
+     - 1.21 mW, 1.9% of the workload (limit 15%)
+     - ``make idle-ratio``, runs 18 and 22
+   * - Static IR drop of the block at full load, each rail
+     - 1.43% of 0.7 V
+     - 1.43% of 0.7 V
+     - sign-off in the window, runs 21 and 22
+   * - Share of the 2.5% left to the top at full load
+     - 1.07%
+     - 1.07%
+     - 2.5% less the block's drop
+   * - Static IR drop of the block, workload run average
+     - 1.03%
+     - IR32_AVG%
+     - sign-off over the whole run
 
-The sign-off's power covers the whole workload run, its start-up included,
-and the idle ratio compares windows with the pipeline full and muted. The IR
-drop is the block's own, with each rail fed over the full length of its 35 M7
-straps. The specification gives 2.5% for each rail in all, and in a hierarchy
-the drops add, so the top's grid must deliver every copy's M7 straps within
-1.5% of the supply.
+The power figures hold the limits' macro figures on top of each macro's
+Liberty power (2.222, 1.333 and 0.889 mW), 15.6 mW in all, so they are
+pessimistic. Glitches are not counted. The IR drop is the block's own, with
+each rail fed over the full length of its 35 M7 straps. The specification
+gives 2.5% for each rail in all, and in a hierarchy the drops add, so the
+top's grid must deliver every copy's M7 straps within the share above.
+Earlier notes gave the top 1.5%, taken from the run average; at full load
+that would have summed to about 2.9% on 3.1.
 
 Spare cells
 -----------
@@ -449,8 +474,9 @@ gate that clocks their neighbours and are on no scan chain. The cell names
 are ``spare_ROW_COLUMN_KIND_N``, and the spare list gives each with its
 master and place in um from the die's lower left corner. Release 3.0's list
 is ``views/release-3.0/txeq_spares.csv``. Release 3.1's list
-(``views/txeq_spares.csv``) also marks the spares that its change uses and
-what each one does.
+(``views/release-3.1/txeq_spares.csv``) also marks the spares that its change
+uses and what each one does. Release 3.2 is a new layout with the same grid
+of 726 spares, all free (``views/txeq_spares.csv``).
 
 Release 3.1
 -----------
@@ -489,3 +515,41 @@ their vias, which carry the supply straps and the clock trunks, are those of
 3.0. A respin of 3.0 to 3.1 needs eight new masks: V1, M2, V2, M3, V3, M4, V4
 and M5. M1's shapes are cut differently at the changed pins but draw the same
 metal.
+
+Release 3.2
+-----------
+
+Release 3.2 gives 3.1's function at every port, cycle for cycle and from
+every reset, with the same latency of 177 cycles. RELEASE reads 0x04E2_0302.
+Its outline, pins, pin order, clocks, modes, scan chains and register map are
+those of 3.1, so a top built on 3.1 places 3.2 in the same way and takes its
+views in place of 3.1's. It is a new layout from RTL, so every mask changes.
+
+Each macro clock pin has its own clock gate, opened only in a cycle that
+reads or writes, and register banks that load under an enable sit behind
+clock gates. At full load the block draws 126.8 mW against 3.1's 140.2 mW.
+Every gate's test enable is on scan_en, so shift clocks every flop and macro
+as before and capture runs the functional enables at speed. The gates count
+in the clock figures of their domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 3.2
+     - Value
+   * - Insertion and skew at SS, func and capture
+     - dsp_clk 263.1 and 49.1 ps, dac_clk 209.8 and 1.7 ps, pclk 238.4 and
+       10.2 ps
+   * - Insertion and skew at SS, shift
+     - scan_clk 287.9 and 51.9 ps
+   * - Worst setup at SS, func and capture
+     - +27.3 ps
+   * - Worst hold at FF, every mode
+     - +7.9 ps
+   * - SLVT share of cells
+     - 17.8%
+   * - Utilization of the core
+     - 55.26%
+
+The Liberty models of 3.2 replace 3.1's: timing at the ports moves with the
+new tree, so a top built on 3.1 must be timed again with them.

@@ -212,9 +212,10 @@ Registers
      - RELEASE
      - r
      - 31:16 RATE_MHZ, 15:8 MAJOR, 7:0 MINOR
-     - 0x04E2_0301
+     - 0x04E2_0302
      - dsp_clk rate in MHz at which the block is signed off (1250), major
-       (3) and minor (1) release number, new in release 3.1
+       (3) and minor (2) release number; new in release 3.1, which reads
+       0x04E2_0301
    * - 0x400 to 0x4FC
      - TAP[k]
      - w
@@ -231,8 +232,8 @@ are new in release 1.1 and read 0 in release 1.0.
 Unused bits read 0 and are ignored on write. Any other address ends with
 ``apb_pslverr`` high, reads 0 and changes nothing. This includes the tap
 addresses 0x500 to 0x5FC in every release, and 0x140 in releases 1.0 to 3.0,
-which have no RELEASE register. In release 3.1 the addresses 0x100, 0x13C
-and 0x144 near RELEASE are still undefined. The RTL built at 128 points takes
+which have no RELEASE register. In releases 3.1 and 3.2 the addresses 0x100,
+0x13C and 0x144 near RELEASE are still undefined. The RTL built at 128 points takes
 TAP[k] up to 0x5FC.
 
 Release register
@@ -245,8 +246,9 @@ write ends the same way and changes nothing. As for every register, the byte
 offset is ignored (0x141 to 0x143 address RELEASE), and during apb_presetn
 RELEASE behaves as every other register does.
 
-To tell the releases apart, read 0x140. Release 3.1 returns 0x04E2_0301 with
-``apb_pslverr`` low. Releases 1.0, 1.1, 2.0 and 3.0 end the read with
+To tell the releases apart, read 0x140. Release 3.2 returns 0x04E2_0302 and
+release 3.1 returns 0x04E2_0301, both with ``apb_pslverr`` low. The two
+behave alike at every port but RELEASE, and differ in power at full load. Releases 1.0, 1.1, 2.0 and 3.0 end the read with
 ``apb_pslverr`` high and data 0. Releases 2.0 (1.125 GHz) and 3.0 (1.25 GHz)
 share one register map, so no register tells these two speed grades apart,
 and you must not program a 3.0 rate into a 2.0 part. A part that refuses

@@ -1647,3 +1647,78 @@ Known and left open
 
 Run 19 gives the mapping, the timing before routing and the masks, and run
 20 the clean sign-off of 3.1 and of the earlier releases.
+
+Release 3.2
+-----------
+
+Release 3.2 is 3.1's function rebuilt from RTL at 800 ps with the power at
+full load cut, on 3.0's outline and pins, so that it drops into 3.1's place.
+Earlier figures were the average of a workload run that spends 36% of its
+time configuring. With the pipeline full, in the window from 5,500 to
+13,500 ns of that run, 3.1 draws 140.2 mW at TT, and four chains at that
+figure run hot in the outdoor unit. The configuration is
+``signoff/txeq_g125_lp.toml``, the design file ``g125_lp/design.json`` and
+the flow variant ``g125_lp``.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: the three macro wrappers and ``txeq_regs_apb.sv`` are rewritten as
+  whole files in ``g125_lp/rtl``. Each macro clock pin, rclk and wclk apart,
+  has an integrated clock gate opened by the read, write or select enable
+  flop that drives the macro. RELEASE reads 0x04E2_0302 (MINOR 2).
+- Synthesis (``make g125-lp-synth``) turns every bank of at least 8 bits that
+  loads under an enable into a bank behind a clock gate, in place of its
+  recirculating multiplexer: 51 gates over 712 registers. A gate's enable
+  is every term that loads the bank, its synchronous reset (dp_rst, the dsp
+  reset or the APB reset) included, so a mute and apb_presetn still clear
+  it. The flops are RVT, and repair moves those on tight paths.
+- Layout: every new gate's SE pin joins the scan_en tree, so shift clocks
+  every flop and macro and capture runs the functional enables at speed. Each
+  macro gate stands beside its pin at four-strength and hangs on the leaf net
+  of its unit's tree that brings the pin closest to its registers' mean
+  arrival, in the place of a leaf buffer. The bank gates sit at the leaves,
+  balanced against the plain leaves by the tree builder. Spare flops take
+  the clock ahead of any bank gate.
+- Limits: ``signoff/txeq_g125_lp.limits.toml`` is 3.1's with power and IR
+  judged in the window and a goal of at most 128.0 mW.
+
+Every port gives what 3.1 gives, cycle for cycle, from every reset, with the
+same latency of 177 cycles, whatever the settings, reloads, swaps, mutes and
+resets. Only RELEASE's minor number differs.
+
+Verification of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The locked benches, among them the 800 ps controller, controller-netlist,
+  idle, reset and scan-shift benches, run on 3.2 unchanged.
+- ``tests/unit/lockstep_chip/run.sh`` runs 3.2's RTL beside 3.1's and
+  compares every output port after every edge: the locked and extreme cases,
+  random APB traffic with reloads and swaps during streaming at six seeds, a
+  mute right after clipped blocks, apb_presetn alone, each reset alone and
+  overlapping mid-stream at two dac_clk phases, and scan_en moved in
+  functional mode. Only a read of RELEASE may differ, by its minor number.
+  23 runs pass, and two planted faults fail all of them.
+- ``tests/unit/lp_units/run.sh`` runs each wrapper beside 3.1's over every
+  address, mask and enable pattern, with read data checked unchanged across
+  cycles whose gate stays shut, and proves each wrapper equal to 3.1's at
+  its ports with the macro model inside. It proves ``txeq_regs_apb`` equal
+  to 3.1's with the minor number set alike, and each unit synthesized with
+  3.2's bank gates equal to its RTL, resets included.
+- The RELEASE bench runs at 0x04E2_0302 on the RTL and the routed netlist.
+- Mutants drawn in the changed modules and the units that hold them
+  (``signoff/txeq_g125_lp_mutants.toml``) caught 29 of 30 and 16 of 20 in
+  control logic; each survivor has a test in ``tests/unit/mutants_32``.
+
+Known and left open
+~~~~~~~~~~~~~~~~~~~
+
+- The power aim of 122 mW is not met. The circular delay lines of the FFT and
+  IFFT were not built, since the layout stands 0.24 points below the
+  utilization limit and the lines would need about 200 um2.
+- The proof of the whole netlist against the RTL through the bank gates is
+  undecided; each unit with the same gating is proved.
+- Two survivors of the draw differ only in power (a macro read gate held
+  open during a datapath reset, a bank gate held open in reset), which no
+  port shows. The first is measured by a bench that counts macro clock
+  edges.
