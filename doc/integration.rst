@@ -433,7 +433,7 @@ supply and the heat for the full-load figure.
      - sign-off in the window, runs 21 and 22
    * - Power, workload run average
      - 98.3 mW
-     - P32_AVG mW
+     - 88.3 mW
      - sign-off over the whole run, runs 18, 20 and 22
    * - Standard-cell power, muted with clocks running
      - 1.67 mW, 2.7% of the workload
@@ -449,7 +449,7 @@ supply and the heat for the full-load figure.
      - 2.5% less the block's drop
    * - Static IR drop of the block, workload run average
      - 1.03%
-     - IR32_AVG%
+     - 1.01%
      - sign-off over the whole run
 
 The power figures hold the limits' macro figures on top of each macro's

@@ -1722,3 +1722,28 @@ Known and left open
   open during a datapath reset, a bank gate held open in reset), which no
   port shows. The first is measured by a bench that counts macro clock
   edges.
+- The design rule deck has checked only the windows of the draws listed in
+  run 22, not every window of the 3.2 layout.
+- The netlist benches run without delays, as for the earlier releases.
+
+Release 3.1's open items
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The 54th rerouted net of 3.1 is not a signal net. The frozen check counts
+  the DEF's fill as one net, and the ECO removed 204 of the 11,554 M5 fill
+  shapes beside its new wires; exactly the 53 nets of the ECO's list differ
+  between 3.0's and 3.1's routed DEFs (``scripts/rerouted_nets.py``).
+- The five mutants of 2.0 and 3.0 that were shown equivalent by argument and
+  random lockstep were put to the equivalence checker, design against
+  mutant (``tests/unit/mutant_proofs``). None is proved. Two (the held
+  MU_SHIFT word and its reload on the dsp side) are disproved by traces in
+  which pclk and dsp_clk tick together or the dsp reset lasts one cycle,
+  which the interface rules exclude and the checker cannot express. Two (the
+  rbuf read-done flag and u_blk's read enable in reset) ended undecided, and
+  the IFFT write-clock mutant was not run. The written arguments and the
+  lockstep runs stand for these five.
+- Full-load power and IR drop of 3.0, 3.1 and 3.2 are in the integration
+  notes, with the top's share of the IR budget.
+- ``make signoff-1.0`` passed in run 22's clone.
+
+Runs 21 and 22 give the measurements.

@@ -308,3 +308,30 @@ clock tree, clocks are ideal and hold is not judged.
      - 68,235
      - 21,861
      - release 3.1 signed off from a clean checkout
+   * - 21
+     - fd33b83 to 6b94817
+     - release 3.2 in the working tree: 3.1 measured in the full-load
+       window, the macro and bank clock gates, the gates on the tree (the
+       first trial's 366 ps insertion fixed), RVT flops, threshold moves at
+       global route kept for area
+     - +27.3
+     - 0.0
+     - +7.9
+     - 0
+     - 0 violations in the default draw
+     - 68,336
+     - 21,861
+     - release 3.2: 126.8 mW at full load against 3.1's 140.2 mW
+   * - 22
+     - 282af78
+     - make signoff of release 3.2 from a fresh clone, PASS with every
+       project check; release run of 3.2; make signoff-3.1, -3.0, -2.0, -1.1
+       and -1.0 in the same clone (see the record)
+     - +27.3
+     - 0.0
+     - +7.9
+     - 0
+     - see the record
+     - 68,336
+     - 21,861
+     - release 3.2 signed off from a clean checkout

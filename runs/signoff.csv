@@ -44,21 +44,6 @@ txeq_g125,setup_slack_ns,0.015266
 txeq_g125,synth_cells,64534
 txeq_g125,timed_endpoints,83714
 txeq_g125,wire_length_um,266282
-txeq_r2,bench_latency_cycles,177
-txeq_r2,bench_samples_per_cycle,1
-txeq_r2,cell_area_um2,10207
-txeq_r2,core_area_um2,21861.4
-txeq_r2,die_area_um2,23195.1
-txeq_r2,excepted_endpoints,2704
-txeq_r2,exceptions,43
-txeq_r2,hold_slack_ns,0.006299
-txeq_r2,max_delays_ns,6.7778
-txeq_r2,period_ns,0.8889
-txeq_r2,power_mw,89.9858
-txeq_r2,setup_slack_ns,0.025259
-txeq_r2,synth_cells,62422
-txeq_r2,timed_endpoints,83714
-txeq_r2,wire_length_um,269157
 txeq_g125_eco,bench_latency_cycles,177
 txeq_g125_eco,bench_samples_per_cycle,1
 txeq_g125_eco,cell_area_um2,10473.5
@@ -74,3 +59,33 @@ txeq_g125_eco,setup_slack_ns,0.015266
 txeq_g125_eco,synth_cells,64324
 txeq_g125_eco,timed_endpoints,83720
 txeq_g125_eco,wire_length_um,267015
+txeq_g125_lp,bench_latency_cycles,177
+txeq_g125_lp,bench_samples_per_cycle,1
+txeq_g125_lp,cell_area_um2,10536.1
+txeq_g125_lp,core_area_um2,21861.4
+txeq_g125_lp,die_area_um2,23195.1
+txeq_g125_lp,excepted_endpoints,2704
+txeq_g125_lp,exceptions,43
+txeq_g125_lp,hold_slack_ns,0.0079
+txeq_g125_lp,max_delays_ns,6.6
+txeq_g125_lp,period_ns,0.8
+txeq_g125_lp,power_mw,126.833
+txeq_g125_lp,setup_slack_ns,0.02727
+txeq_g125_lp,synth_cells,64745
+txeq_g125_lp,timed_endpoints,83987
+txeq_g125_lp,wire_length_um,270409
+txeq_r2,bench_latency_cycles,177
+txeq_r2,bench_samples_per_cycle,1
+txeq_r2,cell_area_um2,10207
+txeq_r2,core_area_um2,21861.4
+txeq_r2,die_area_um2,23195.1
+txeq_r2,excepted_endpoints,2704
+txeq_r2,exceptions,43
+txeq_r2,hold_slack_ns,0.006299
+txeq_r2,max_delays_ns,6.7778
+txeq_r2,period_ns,0.8889
+txeq_r2,power_mw,89.9858
+txeq_r2,setup_slack_ns,0.025259
+txeq_r2,synth_cells,62422
+txeq_r2,timed_endpoints,83714
+txeq_r2,wire_length_um,269157

@@ -22,11 +22,59 @@ Release 3.1's ECO is drawn in `doc/images/txeq_routed_g125_eco.png` and
 
 ## Status
 
-SIGNOFF_STATUS_PLACEHOLDER
+Release 3.2 is signed off. Run 22 was `make signoff` in a fresh clone of
+282af78 (build/ linked to an empty folder, an empty home, the locked limits
+beside it): it rebuilt release 3.0 to GDS, built release 3.2 from its RTL to
+GDS, built the 3.2 views and spare list, and gave SIGNOFF PASS for
+`signoff/txeq_g125_lp.toml` (31 passed, the lock, the goals and the frozen
+check of 3.0's pins and outline among them), with an empty `signoff/pending`
+and every project check passed (`make g125-lp-check`). The release run
+(`signoff run signoff/txeq_g125_lp.toml --release`) on the same build gave
+SIGNOFF PASS, 32 passed, with the record check and all 14 planted faults.
+The figures below come from run 22; the commits after 282af78 change
+documents and run records only.
+
+At full load, in the window from 5,500 to 13,500 ns of the workload run, 3.2
+draws 126.8 mW at TT against 3.1's 140.2 mW: the locked goal of at most
+128.0 mW is met, and the aim of 122 mW is not. The macro clock gates save
+13.5 mW (the shadow tap set is never clocked while streaming, u_blk's write
+clocks run one cycle in four and u_rbuf's read clock one in two), RVT flops
+1.3 mW, and the bank gates take out 712 recirculating multiplexers. Every
+port gives what 3.1 gives, cycle for cycle (the lockstep against 3.1's RTL,
+23 runs), and RELEASE reads 0x04E2_0302. The specification's Release 3.2
+section and runs 21 and 22 give the measurements.
+
+Releases 3.1, 3.0, 2.0, 1.1 and 1.0 keep their own targets (`make
+signoff-3.1`, `-3.0`, `-2.0`, `-1.1`, `-1.0`). In run 22's clone each gave
+SIGNOFF PASS with every project check (RELEASES_NOTE_PLACEHOLDER). CI
+(`.ci/run`, empty home) passed 45 of 45 steps on a clean checkout of
+1d72ae8.
+
+Open for 3.2, listed in the specification's Release 3.2 section: the aim of
+122 mW (the circular delay lines were not built for want of area); the proof
+of the whole netlist through the bank gates, which stays undecided while each
+gated unit is proved; the five mutant survivors of 2.0 and 3.0, of which two
+are disproved only under clocks and resets outside the interface rules, two
+are undecided and one was not run (`tests/unit/mutant_proofs`).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-TABLE_PLACEHOLDER
+| Power at full load (window 5.5 to 13.5 us, TT) | 128.0 mW (goal, locked); aim 122 mW | 126.8 mW (3.1: 140.2 mW); macros 64.2 with the limits' 15.6, sequential 27.2, combinational 27.1, clock 8.3 | sign-off power, run 22 | bar met, aim not met |
+| Die and pins | 3.0's outline, ports, pins and order | frozen check 4 of 4 against 3.0's routed DEF | sign-off frozen, run 22 | met |
+| Setup at SS, every mode | 800 ps period | +27.3 ps (func, capture), +254.7 ps (shift) | sign-off, run 22 | met |
+| Hold at FF, every mode | 0 ps | +7.9 ps (capture), +8.5 ps (func), +9.4 ps (shift) | sign-off, run 22 | met |
+| Function against 3.1 | every port, every cycle, from every reset | 23 of 23 lockstep runs equal, RELEASE alone differs | `tests/unit/lockstep_chip`, run 22 | met |
+| RELEASE at 0x140 | 0x04E2_0302 | six tests pass on the RTL and the routed netlist | `tests/unit/release/run.sh`, run 22 | met |
+| Latency, sample in to DAC port | 360 cycles | 177 cycles | bench at 800 ps, workload run | met |
+| Insertion and skew per fast domain, SS, every mode | 350 ps, 80 ps | dsp_clk 263.1 and 49.1 ps, dac_clk 209.8 and 1.7 ps (func, capture); scan_clk 287.9 and 51.9 ps (shift) | `make g125-lp-check`, run 22 | met |
+| Muted standard-cell power | 15% of the workload's, at most 3.1's 1.674 mW | 1.212 mW, 1.9% of 63.1 mW | `make idle-ratio`, run 22 | met |
+| SLVT share of cells | 35% | 17.8% | `make check-layout`, run 22 | met |
+| Utilization | 54% within 1.5 points on 3.0's outline | 55.26% | `make check-layout`, run 22 | met |
+| Static IR drop at full load | 2.5% | 1.43% (10.0 mV); the top keeps 1.07% | sign-off, run 22 | met |
+| Scan chains | 16, dsp_clk chains within 5%, none across domains | 14 of 802 to 803 on dsp_clk; all 16 shift on the routed netlist | `make scan-sim`, run 22 | met |
+| Spare cells | 3.0's grid, 726 placed and free | 726 of 726, all free | `make spare-list SPARE_RELEASE=3.2`, run 22 | met |
+| Mutants in the changed modules | 26 of 30, 14 of 20 in control logic | 29 of 30, 16 of 20; every survivor tested | `signoff/txeq_g125_lp_mutants.toml`, run 21 | met |
+| Design rules | no violation | 0 violations in the default draw | sign-off drc, run 22 | met on the draw |
 
 The following stay unmeasured, because the kit and the macro views leave them
 so, and the specification's Release sections list them with the rest:
@@ -34,16 +82,17 @@ so, and the specification's Release sections list them with the rest:
 - The SRAM macros have typical views only, so timing and power through them
   are estimates.
 - The design rule deck runs on a sample of the die's windows in each run; for
-  3.1, eleven seeded draws covered all 260 windows (run 20).
+  3.1, eleven seeded draws covered all 260 windows (run 20). For 3.2 only
+  the sign-off's own draw has run (run 22 says how many windows remain).
 - ASAP7 has no LVS deck, so the layout is traced to the cell pins without
   device extraction.
-- 3.0 and 3.1 run 2.0's datapath RTL, so their function rests on 2.0's verification: of 2.0's
+- 3.0, 3.1 and 3.2 run 2.0's datapath RTL, so their function rests on 2.0's verification: of 2.0's
   rewritten units only u_clip is proved equal to its 1.1 unit, and the
   others rest on lockstep runs against 1.1, the unit benches and the
   extreme cases.
 
-Releases 2.0, 1.1 and 1.0 keep their sources, constraints and scripts, and
-stay buildable with their own commands (below).
+Releases 3.1, 3.0, 2.0, 1.1 and 1.0 keep their sources, constraints and
+scripts, and stay buildable with their own commands (below).
 
 ## Build
 
