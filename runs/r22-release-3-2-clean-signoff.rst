@@ -134,7 +134,7 @@ sign-offs.
      - 17.8%
    * - Design rule windows
      - 260 of 260 (11 draws)
-     - the sign-off's draw, DRC_WINDOWS_PLACEHOLDER
+     - 193 of 260 (8 draws), 0 violations
 
 The worst setup path of 3.2 at SS runs inside u_ifft's fourth stage
 (``pick_im[1]`` to ``turn_im[21]``), and the worst hold at FF is
@@ -147,7 +147,62 @@ each pin draws 3.36 mW at one rise a cycle. u_blk's write clocks rise 0.25
 times a cycle, u_rbuf's read clock 0.5, the shadow tap set's clocks never, and
 the other eleven pins once a cycle, as in 3.1.
 
-RELEASES_PLACEHOLDER
+Design rules
+------------
+
+The sign-off's own draw (seed 0) and seven more seeds (188604, 348372 and 1
+to 5), each with its own output folder, ran the deck on the 3.2 GDS of the
+working tree, whose layout is the clean clone's (same figures and the same
+rebuilt views):
+
+::
+
+    drc_windows: lp_full: pass, 52 windows, 52 not checked before, 0 violations, 42194 markers of rules that stock blocks break
+    drc_windows: lp_drc_188604: pass, 52 windows, 48 not checked before, 0 violations, 40961 markers of rules that stock blocks break
+    drc_windows: lp_drc_5: pass, 52 windows, 4 not checked before, 0 violations, 42429 markers of rules that stock blocks break
+    drc_windows: 193 distinct windows in 8 runs (416 window runs)
+
+Each draw weighs the windows by their wiring, so new windows came more
+slowly with each seed (52, 48, 34, 26, 12, 8, 9, 4). 67 windows, the sparse
+ones, remain unchecked. For 3.1 the seeds that cover them were chosen by
+predicting each seed's draw, which was not repeated for 3.2's wiring.
+
+Releases 3.1, 3.0, 2.0, 1.1 and 1.0
+-----------------------------------
+
+Each target ran in the same clone, two at a time, and ended with
+``every step passed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Commit of the clone
+     - Verdict
+     - Figures
+   * - ``make signoff-3.0``
+     - a411ec7
+     - SIGNOFF PASS, 30 passed; ``g125-check`` passed
+     - 98.30 mW, as run 18
+   * - ``make signoff-2.0``
+     - a411ec7
+     - SIGNOFF PASS, 30 passed; ``r2-check`` passed
+     - 89.99 mW, as run 15
+   * - ``make signoff-1.1``
+     - 1d72ae8
+     - SIGNOFF PASS, 32 passed; ``eco-check`` passed
+     - 97.24 mW, as run 11
+   * - ``make signoff-1.0``
+     - 282af78
+     - SIGNOFF PASS, 31 passed; its project checks passed
+     - 97.14 mW, as run 06
+   * - ``make signoff-3.1``
+     - 282af78
+     - SIGNOFF PASS, 31 passed; ``g125-eco-check`` passed
+     - 98.30 mW, rows equal to run 20's
+
+``make signoff-3.1`` built 3.1's views into ``build/views-3.1``, and its
+rebuilt check found them equal to those committed in ``views/release-3.1``.
 
 What failed or went unchecked
 -----------------------------
@@ -156,7 +211,7 @@ What failed or went unchecked
 - The proof of the whole netlist against the RTL through the bank gates
   ended undecided in five jobs; the sign-off's own equivalence and rtl
   checks pass, and each gated unit is proved alone.
-- DRC_REMAIN_PLACEHOLDER
+- 67 of the 260 design rule windows of 3.2 are unchecked.
 - CI (``.ci/run`` with an empty home) passed 45 of 45 steps on a clean
   clone of 1d72ae8 in about 35 minutes on a loaded machine, over its aim of
   20.

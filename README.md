@@ -46,7 +46,9 @@ section and runs 21 and 22 give the measurements.
 
 Releases 3.1, 3.0, 2.0, 1.1 and 1.0 keep their own targets (`make
 signoff-3.1`, `-3.0`, `-2.0`, `-1.1`, `-1.0`). In run 22's clone each gave
-SIGNOFF PASS with every project check (RELEASES_NOTE_PLACEHOLDER). CI
+SIGNOFF PASS with every project check, with their earlier figures (3.0 and
+2.0 at a411ec7, 1.1 at 1d72ae8, 3.1 and 1.0 at 282af78, whose inputs for
+those releases are the final commit's). CI
 (`.ci/run`, empty home) passed 45 of 45 steps on a clean checkout of
 1d72ae8.
 
@@ -55,7 +57,8 @@ Open for 3.2, listed in the specification's Release 3.2 section: the aim of
 of the whole netlist through the bank gates, which stays undecided while each
 gated unit is proved; the five mutant survivors of 2.0 and 3.0, of which two
 are disproved only under clocks and resets outside the interface rules, two
-are undecided and one was not run (`tests/unit/mutant_proofs`).
+are undecided and one was not run (`tests/unit/mutant_proofs`); and 67 of the 260 design rule windows of
+3.2, which no seeded draw reached.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -74,7 +77,7 @@ are undecided and one was not run (`tests/unit/mutant_proofs`).
 | Scan chains | 16, dsp_clk chains within 5%, none across domains | 14 of 802 to 803 on dsp_clk; all 16 shift on the routed netlist | `make scan-sim`, run 22 | met |
 | Spare cells | 3.0's grid, 726 placed and free | 726 of 726, all free | `make spare-list SPARE_RELEASE=3.2`, run 22 | met |
 | Mutants in the changed modules | 26 of 30, 14 of 20 in control logic | 29 of 30, 16 of 20; every survivor tested | `signoff/txeq_g125_lp_mutants.toml`, run 21 | met |
-| Design rules | no violation | 0 violations in the default draw | sign-off drc, run 22 | met on the draw |
+| Design rules | no violation | 0 violations in 193 of 260 windows (8 seeded draws); 67 sparse windows unchecked | sign-off drc, run 22 | met on 193 windows |
 
 The following stay unmeasured, because the kit and the macro views leave them
 so, and the specification's Release sections list them with the rest:
@@ -82,8 +85,8 @@ so, and the specification's Release sections list them with the rest:
 - The SRAM macros have typical views only, so timing and power through them
   are estimates.
 - The design rule deck runs on a sample of the die's windows in each run; for
-  3.1, eleven seeded draws covered all 260 windows (run 20). For 3.2 only
-  the sign-off's own draw has run (run 22 says how many windows remain).
+  3.1, eleven seeded draws covered all 260 windows (run 20); for 3.2, eight
+  draws covered 193 (run 22).
 - ASAP7 has no LVS deck, so the layout is traced to the cell pins without
   device extraction.
 - 3.0, 3.1 and 3.2 run 2.0's datapath RTL, so their function rests on 2.0's verification: of 2.0's
