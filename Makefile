@@ -251,6 +251,8 @@ g125-lp-check:
 	RELEASE_EXPECT=3.2 RELEASE_DESIGN=g125_lp/design.json bash tests/unit/release/run.sh || failed="$$failed release-rtl"; \
 	RELEASE_EXPECT=3.2 bash tests/unit/release/run.sh $(G125_LP_RESULTS)/6_final.v || failed="$$failed release-netlist"; \
 	bash tests/unit/lockstep_chip/run.sh || failed="$$failed lockstep-3.1"; \
+	bash tests/unit/lockstep_chip/netlist.sh $(G125_LP_RESULTS)/6_final.v $(G125_ECO_RESULTS)/6_final.v \
+	  case_workload case_dr2 case_resets mute_clip apb_reset || failed="$$failed lockstep-netlist-3.1"; \
 	$(G125_LP_MAKE) views-sdc-compare VIEW_VARIANT=g125_lp || failed="$$failed sdc-views"; \
 	if [ -n "$$failed" ]; then echo "g125-lp-check: failed:$$failed"; exit 1; fi; \
 	echo "g125-lp-check: every project check passed on the release 3.2 layout"
