@@ -1706,6 +1706,9 @@ Verification of release 3.2
   to 3.1's with the minor number set alike, and each unit synthesized with
   3.2's bank gates equal to its RTL, resets included.
 - The RELEASE bench runs at 0x04E2_0302 on the RTL and the routed netlist.
+- ``tests/unit/lockstep_chip/netlist.sh`` runs the routed 3.2 netlist beside
+  3.1's in the same bench on the workload and four more cases, without
+  delays.
 - Mutants drawn in the changed modules and the units that hold them
   (``signoff/txeq_g125_lp_mutants.toml``) caught 29 of 30 and 16 of 20 in
   control logic; each survivor has a test in ``tests/unit/mutants_32``.
@@ -1725,6 +1728,8 @@ Known and left open
 - The design rule deck has checked only the windows of the draws listed in
   run 22, not every window of the 3.2 layout.
 - The netlist benches run without delays, as for the earlier releases.
+- The clock tree's power was not reported level by level, and leaf fanout
+  and buffer sizes were left to the tree builder.
 
 Release 3.1's open items
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -136,6 +136,53 @@ sign-offs.
      - 260 of 260 (11 draws)
      - 193 of 260 (8 draws), 0 violations
 
+Power by unit in the window, from the project's run on the router's SPEF
+(``scripts/window_power.py``, about 0.9 mW above the sign-off), with each
+macro's share of the limits' figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 3.1 (mW)
+     - 3.2 (mW)
+   * - u_blk
+     - 19.02
+     - 13.99
+   * - u_fft
+     - 32.49
+     - 32.49
+   * - u_eq
+     - 24.54
+     - 17.99
+   * - u_ifft
+     - 36.59
+     - 36.70
+   * - u_rbuf
+     - 9.69
+     - 8.01
+   * - u_clip
+     - 3.34
+     - 3.39
+   * - u_rchk
+     - 3.71
+     - 3.68
+   * - u_dfifo
+     - 0.50
+     - 0.26
+   * - u_regs
+     - 0.27
+     - 0.19
+   * - u_clkctl
+     - 0.12
+     - 0.12
+   * - clock tree and the rest at the top
+     - 10.81
+     - 10.89
+   * - all
+     - 141.07
+     - 127.71
+
 The worst setup path of 3.2 at SS runs inside u_ifft's fourth stage
 (``pick_im[1]`` to ``turn_im[21]``), and the worst hold at FF is
 ``apb_pwdata[15]`` into ``peak_limit[15]`` (capture), as in the earlier
@@ -204,6 +251,27 @@ Each target ran in the same clone, two at a time, and ended with
 ``make signoff-3.1`` built 3.1's views into ``build/views-3.1``, and its
 rebuilt check found them equal to those committed in ``views/release-3.1``.
 
+Routed netlists in lockstep
+---------------------------
+
+After the clean run, ``tests/unit/lockstep_chip/netlist.sh`` ran the routed
+3.2 netlist beside 3.1's in the whole-chip lockstep bench (cells mapped to
+the kit's RVT models, without delays), on the layouts of the working tree,
+which equal the clone's. It joined ``make g125-lp-check`` afterwards, so run
+22's check did not include it:
+
+::
+
+    lockstep_netlist: PASS case_workload (5 s) ... dac_words=10752 ... mismatches=0
+    lockstep_netlist: PASS case_dr2 (8 s) ... dac_words=23104 ... mismatches=0
+    lockstep_netlist: PASS case_resets (3 s) ... mismatches=0
+    lockstep_netlist: PASS mute_clip (5 s) ... disturbances=24 mismatches=0
+    lockstep_netlist: PASS apb_reset (21 s) ... disturbances=19 mismatches=0
+
+With u_blk's first write-clock gate enable tied low in a copy of the 3.2
+netlist (``tests/cases/faults/rewire.py``), the workload case fails at
+5,550.691 ns on dac_i.
+
 What failed or went unchecked
 -----------------------------
 
@@ -212,6 +280,9 @@ What failed or went unchecked
   ended undecided in five jobs; the sign-off's own equivalence and rtl
   checks pass, and each gated unit is proved alone.
 - 67 of the 260 design rule windows of 3.2 are unchecked.
+- The clock tree's power was not reported level by level, and no leaf
+  fanout or buffer size was tried for power beyond the tree builder's own
+  choice.
 - CI (``.ci/run`` with an empty home) passed 45 of 45 steps on a clean
   clone of 1d72ae8 in about 35 minutes on a loaded machine, over its aim of
   20.
