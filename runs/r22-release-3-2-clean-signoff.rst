@@ -283,6 +283,6 @@ What failed or went unchecked
 - The clock tree's power was not reported level by level, and no leaf
   fanout or buffer size was tried for power beyond the tree builder's own
   choice.
-- CI (``.ci/run`` with an empty home) passed 45 of 45 steps on a clean
-  clone of 1d72ae8 in about 35 minutes on a loaded machine, over its aim of
-  20.
+- CI (``.ci/run`` with an empty home) passed 45 of 45 steps on clean
+  clones of 1d72ae8 (about 35 minutes on a loaded machine) and 0b1b3ed (29
+  minutes), over its aim of 20.

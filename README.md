@@ -49,8 +49,9 @@ signoff-3.1`, `-3.0`, `-2.0`, `-1.1`, `-1.0`). In run 22's clone each gave
 SIGNOFF PASS with every project check, with their earlier figures (3.0 and
 2.0 at a411ec7, 1.1 at 1d72ae8, 3.1 and 1.0 at 282af78, whose inputs for
 those releases are the final commit's). CI
-(`.ci/run`, empty home) passed 45 of 45 steps on a clean checkout of
-1d72ae8.
+(`.ci/run`, empty home) passed 45 of 45 steps on clean checkouts of
+1d72ae8 and 0b1b3ed (29 minutes); the commits after 0b1b3ed add the netlist
+lockstep to `make g125-lp-check` and change documents.
 
 Open for 3.2, listed in the specification's Release 3.2 section: the aim of
 122 mW (the circular delay lines were not built for want of area); the proof
