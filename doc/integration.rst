@@ -243,7 +243,7 @@ words. With dac_clk 0.1% slower the testbench sees 8 words lost after about
 drops ``dac_valid`` for a few cycles. From release 1.1 firmware can see this:
 STATUS bit 4 FIFO_OVERFLOW is set when a word is overwritten unread (dac_clk
 slow), and bit 5 FIFO_UNDERFLOW when ``dac_valid`` falls inside a stream
-(dac_clk fast, or a sustained overflow after about 8 us). Both are sticky and
+(dac_clk fast, or a sustained overflow). Both are sticky and
 cleared by writing 1. Either bit means that the clocks break the rule of a
 shared reference. The interface specification gives the rules.
 

@@ -19,7 +19,7 @@ Ports
      - in
      - 1
      -
-     - datapath clock, 888.9 ps (releases 1.0 to 2.0) or 800 ps (3.0 and 3.1), from the system PLL
+     - datapath clock, 888.9 ps (releases 1.0 to 2.0) or 800 ps (3.0 to 3.2), from the system PLL
    * - dac_clk
      - in
      - 1
@@ -34,7 +34,7 @@ Ports
      - in
      - 1
      -
-     - tester clock, 10 ns, test modes only
+     - tester clock, 10 ns, test modes only, ignored in functional mode
    * - dsp_rst_n
      - in
      - 1
@@ -126,7 +126,10 @@ Sample input
 
 A sample is taken in every dsp_clk cycle with ``s_axis_tvalid`` high. There is
 no ``tready``, and txeq never stalls the modulator. Samples offered while the
-chain is muted, or while the dsp_clk domain is in reset, are dropped.
+chain is muted, or while the dsp_clk domain is in reset, are dropped. The
+datapath starts during the CTRL write that clears MUTE. A sample offered during
+that write may or may not be taken, and every sample offered after it ends is
+taken.
 
 Frames of 32 cycles (half the FFT size) start at the first sample taken after the datapath starts
 (reset end or unmute) and follow back to back. Inside a frame that has begun, a
@@ -143,6 +146,8 @@ latency, at most 360). Between bursts, after mute, and while either fast domain
 is in reset, ``dac_valid`` is low and ``dac_i`` and ``dac_q`` are zero. Every
 word with ``dac_valid`` high is the next output sample of the stream, and none
 is repeated or reordered, including around a reset of either side.
+``dac_valid`` is low by the end of the CTRL write that sets MUTE, and from the
+first dac_clk rising edge after dsp_rst_n or dac_rst_n falls.
 
 Registers
 ---------
@@ -229,6 +234,16 @@ bit clears it, writing 0 leaves it, and an event that sets a bit in the same
 pclk cycle as a clearing write leaves it set. FIFO_OVERFLOW and FIFO_UNDERFLOW
 are new in release 1.1 and read 0 in release 1.0.
 
+DSP_RESET_SEEN is set when the dsp side is seen to go down while apb_presetn
+is high. A dsp reset that is already under way when u_regs leaves its reset,
+two to three pclk edges after apb_presetn rises, does not set it, so it reads
+0 after a power-up reset. A clear written while dsp_rst_n is still low holds.
+
+DSP_READY falls within 3 pclk cycles of a dsp_rst_n fall, and MUTED follows
+the dsp side within 3 pclk cycles. DSP_READY rises within 9 pclk cycles of the
+end of the last reset, and a control write before it rises adds one more
+reload.
+
 Unused bits read 0 and are ignored on write. Any other address ends with
 ``apb_pslverr`` high, reads 0 and changes nothing. This includes the tap
 addresses 0x500 to 0x5FC in every release, and 0x140 in releases 1.0 to 3.0,
@@ -268,21 +283,22 @@ Transfer timing
    * - read, any register
      - no wait state
      - no wait state
-   * - write STATUS, RELEASE
+   * - write STATUS, RELEASE, SWAP with REQUEST = 0
      - no wait state
      - no wait state
    * - write CTRL, CLIP_BASE to FIR_COEF3
-     - ``apb_pready`` stays low until the dsp side holds the new words (under 10
-       pclk cycles)
+     - ``apb_pready`` stays low until the dsp side holds the new words (at
+       most 8 wait states)
      - no wait state, only the pclk copy changes and the reload carries it
    * - write TAP[k]
-     - ``apb_pready`` stays low until the shadow set has been written (under 10
-       pclk cycles, muted or not)
-     - ends with ``apb_pslverr`` within 4 pclk cycles, nothing written
+     - ``apb_pready`` stays low until the shadow set has been written (at most
+       8 wait states, muted or not)
+     - ends with ``apb_pslverr`` and no wait state, nothing written
    * - write SWAP with REQUEST = 1
-     - ``apb_pready`` stays low until the swap has taken effect (under 10 pclk
-       cycles during traffic, about 5 when idle or muted)
-     - ends with ``apb_pslverr`` within 4 pclk cycles, no swap
+     - ``apb_pready`` stays low until the swap has taken effect (at most 8
+       wait states at 64 points and 11 at 128 during traffic, about 5 pclk
+       cycles when idle or muted)
+     - ends with ``apb_pslverr`` and no wait state, no swap
 
 When requests meet on one resource, the outcome is as follows.
 
@@ -294,11 +310,16 @@ When requests meet on one resource, the outcome is as follows.
   every block uses exactly one set.
 - Bypass change during traffic. It applies from the next block on, so every
   block is wholly bypassed or wholly equalized.
-- Tap write or swap in flight when dsp_rst_n falls. It ends with
-  ``apb_pslverr`` within 4 pclk cycles of the dsp side going down, and may or may
-  not have taken effect, so you must reload the taps after a dsp_clk reset.
+- Tap write or swap in flight when dsp_rst_n falls. It ends by the fourth pclk
+  rising edge after the fall. If the dsp side had already completed it, it ends
+  without ``apb_pslverr`` and has taken effect. Otherwise it ends with
+  ``apb_pslverr`` and may or may not have taken effect, so you must reload the
+  taps after a dsp_clk reset.
+- Control write in flight when dsp_rst_n falls. It ends without
+  ``apb_pslverr`` by the fourth pclk edge after the fall, and the reload
+  carries the new value.
 - Tap write or swap while the dsp_clk domain is in reset, or after its reset
-  until DSP_READY rises. It ends with ``apb_pslverr`` within 4 pclk cycles and
+  until DSP_READY rises. It ends with ``apb_pslverr`` and no wait state, and
   has no effect.
 - Access during apb_presetn. No transfer is accepted and ``apb_pready`` is low.
   The reset is released inside the block through a two-flop synchronizer, two
@@ -306,9 +327,14 @@ When requests meet on one resource, the outcome is as follows.
   earlier waits with ``apb_pready`` low until then (at most 4 pclk cycles in
   all). Later accesses are served normally, except that tap writes and swaps
   are refused until the reload has set DSP_READY.
-- Control words after a dsp_clk reset or an APB reset. The dsp side is loaded
-  from the registers before it follows MUTE, so it never runs on stale or reset
-  values that the registers do not show.
+- Control words after a dsp_clk reset or an APB reset. After a dsp_clk reset
+  the dsp side stays muted until it is loaded from the registers. After an APB
+  reset alone it runs on its own copies until the reload brings the registers'
+  values, and a load already on its way when apb_presetn falls can arrive
+  first. A CTRL write that clears MUTE before DSP_READY rises reaches the dsp
+  side with a reload, and a running datapath then either runs on (frame grid,
+  lambda and recheck history kept) or stops and restarts from the first-block
+  state.
 
 DAC FIFO status
 ---------------
@@ -332,11 +358,11 @@ apb_presetn alone). A reset of the FIFO side that saw the slip can drop an
 event that has not reached STATUS yet.
 
 In a sustained overflow the write side runs 16 words ahead of the read side
-about 9 us after the first overwrite (at 0.1%), which the read side cannot
-tell from an empty FIFO, so ``dac_valid`` falls and FIFO_UNDERFLOW follows
-FIFO_OVERFLOW. Only FIFO_OVERFLOW therefore tells the
-direction of the slip: with FIFO_OVERFLOW set, dac_clk is slow, and with
-FIFO_UNDERFLOW alone it is fast. Either bit means that the clock relation
+about 9,000 dsp_clk cycles (7.2 us at 800 ps) after the first overwrite (at
+0.1%), which the read side cannot tell from an empty FIFO, so ``dac_valid``
+falls and FIFO_UNDERFLOW follows FIFO_OVERFLOW. Only FIFO_OVERFLOW therefore
+tells the direction of the slip: with FIFO_OVERFLOW set, dac_clk is slow, and
+with FIFO_UNDERFLOW alone it is fast. Either bit means that the clock relation
 breaks the rule of a shared reference, so you must correct the clocks and
 then clear both bits.
 

@@ -198,7 +198,8 @@ keeps the phase. T is taken at the block's first point.
    g = min(65535, (T * R[u]) >> e)                 R[u] = round(2^19 / sqrt(u + 0.5))
    re = rnd(re * g, 16), im = rnd(im * g, 16)
 
-The table R has 192 entries of 16 bits. The gain it gives is within 0.4% of T/\|y\|.
+The table R has 192 entries of 16 bits. The gain is within 0.4% of 2^16 T/\|y\|,
+less up to one unit of g that the shift by e truncates.
 The DAC words are ``sat12(rnd(re, 2))`` and ``sat12(rnd(im, 2))``.
 
 Recheck and threshold
@@ -324,7 +325,7 @@ its word is first on the DAC port, in dsp_clk cycles. The limit is 360.
      - 6
    * - total
      - 344
-     - 177
+     - 177 at any dac_clk phase (176 plus the phase)
 
 The unit figures at 64 points are those of the unit benches. The total is the
 figure ``bench_latency_cycles`` of the bench's workload run (176.87 cycles,
@@ -451,7 +452,7 @@ A swap takes effect in any cycle in which u_eq is not processing a block, and
 otherwise at the first point of the next block. So a swap on a muted chain,
 before the first block, or while the sample stream has stopped ends within a
 few pclk cycles. During traffic it waits at most one block (28 ns at 64 points) plus the
-synchronizers, under 10 pclk cycles in all.
+synchronizers, at most 8 wait states at 64 points and 11 at 128.
 
 Crossing
 --------
