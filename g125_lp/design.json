@@ -17,7 +17,7 @@
     "r2/rtl/txeq_rbuf.sv",
     "r2/rtl/txeq_clip.sv",
     "r2/rtl/txeq_rchk.sv",
-    "build/eco/src/rtl/txeq_dfifo.sv",
+    "g125_lp/rtl/txeq_dfifo.sv",
     "g125_lp/rtl/txeq_regs_apb.sv",
     "build/eco/src/rtl/txeq_regs_dsp.sv",
     "build/eco/src/rtl/txeq_regs.sv",

@@ -3,8 +3,9 @@
 # A review run, not a sign-off:
 #   signoff run signoff/txeq_g125_lp_mutants.toml --only mutants --out build/lp_mutants/run1 -j 4
 #
-# Release 3.2 changes the three macro wrappers and txeq_regs_apb. A kept
-# module is read as a black box, so every instance below it is kept with it.
+# Release 3.2 changes the three macro wrappers, txeq_regs_apb and
+# txeq_dfifo. A kept module is read as a black box, so every instance below
+# it is kept with it.
 # Each wrapper sits inside txeq_blk, txeq_fft, txeq_eq, txeq_ifft or
 # txeq_rbuf, so keeping those five units would keep every wrapper and the
 # draw would never reach them. They are therefore left open here, and their
@@ -28,10 +29,6 @@ reason = "unchanged in release 3.2 and holds no macro wrapper"
 
 [[mutants.keep]]
 module = "txeq_rchk"
-reason = "unchanged in release 3.2 and holds no macro wrapper"
-
-[[mutants.keep]]
-module = "txeq_dfifo"
 reason = "unchanged in release 3.2 and holds no macro wrapper"
 
 [[mutants.keep]]

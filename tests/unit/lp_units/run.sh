@@ -144,7 +144,7 @@ unit_proof() {
 # Units with gated banks: top, clocks, parameters, sources
 gated_units=(
   "txeq_regs|pclk clk|FFT_POINTS=64|build/eco/src/rtl/txeq_sync.sv g125_lp/rtl/txeq_regs_apb.sv build/eco/src/rtl/txeq_regs_dsp.sv build/eco/src/rtl/txeq_regs.sv"
-  "txeq_dfifo|wclk rclk||build/eco/src/rtl/txeq_sync.sv build/eco/src/rtl/txeq_dfifo.sv"
+  "txeq_dfifo|wclk rclk||build/eco/src/rtl/txeq_sync.sv g125_lp/rtl/txeq_dfifo.sv"
   "txeq_blk|clk|FFT_POINTS=64|g125_lp/rtl/txeq_regfile_64x64.sv build/eco/src/rtl/txeq_blk.sv"
   "txeq_clip|clk||build/eco/src/rtl/txeq_booth_code.sv r2/rtl/txeq_mul_cs.sv r2/rtl/txeq_clip.sv"
   "txeq_eq|clk|FFT_POINTS=64|build/eco/src/rtl/txeq_booth_code.sv r2/rtl/txeq_mul_cs.sv g125_lp/rtl/txeq_ram_64x28.sv r2/rtl/txeq_eq.sv"
