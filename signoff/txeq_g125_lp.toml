@@ -80,6 +80,14 @@ top = "txeq_release_tb"
 files = ["build/g125_lp/release_tb.sv"]
 plusargs = ["+test=idle +period_ns=0.8", "+test=resets +period_ns=0.8", "+test=traffic +period_ns=0.8", "+test=apb_reset +period_ns=0.8", "+test=neighbours +period_ns=0.8", "+test=readback +period_ns=0.8"]
 
+# The DAC FIFO after a dac_rst_n pulse near the end of a burst, with the
+# release swept over the burst's last 14 words: no word leaves late, and the
+# next burst starts with its own first word
+[[extra_bench]]
+top = "txeq_dac_tail_tb"
+files = ["g125_lp/tb/txeq_dac_tail_tb.sv"]
+plusargs = ["+dac_phase_ps=244 +period_ns=0.8", "+dac_phase_ps=0 +period_ns=0.8"]
+
 # The workload run of the main bench, at 800 ps as every run of 3.0, gives
 # the activity for power
 [power]
@@ -307,6 +315,12 @@ build = "sed -i '/^ *- spare_3_5_nand2_0 NAND2x1/d' build/flow/results/asap7/txe
 command = "make spare-list SPARE_RELEASE=3.2"
 says = "spare_list: FAIL spare_3_5 lacks spare_3_5_nand2_0"
 needs = ["build/flow/results/asap7/txeq/g125_lp/6_final.def", "build/flow/results/asap7/txeq/g125_lp/6_final.v", "views/release-3.0/txeq_spares.csv"]
+
+# The DAC tail bench: the FIFO that keeps a short tail must fail it
+[[fault]]
+patch = "tests/cases/faults/dac_tail_kept.patch"
+command = "bash tests/unit/dac_tail/run.sh"
+says = "dac_tail: FAIL"
 
 # The RELEASE bench on the RTL: a wrong minor number must fail it
 [[fault]]

@@ -13,6 +13,8 @@ module lockstep_chip_tb #(
   localparam int APB_TIMEOUT = 2000;
   localparam int PRINTED = 10;
   localparam real RESET_NS = 100.0;
+  localparam int TAIL_OFFSET = 10;
+  localparam int TAIL_WORDS = 3;
 
   // Register map
   localparam logic [11:0] CTRL = 12'h000;
@@ -163,6 +165,9 @@ module lockstep_chip_tb #(
   bit          release_phase = 1'b0;
   longint      first_mismatch_ps = -1;
 
+  // 3.1 may send a kept DAC tail in these cycles of the dac_tail run, where 3.2 sends nothing
+  bit          late_window = 1'b0;
+
   assign new_out = {new_dac_i, new_dac_q, new_dac_valid, new_prdata, new_pready, new_pslverr, new_scan_out};
   assign old_out = {old_dac_i, old_dac_q, old_dac_valid, old_prdata, old_pready, old_pslverr, old_scan_out};
   assign quiet_out = {quiet_dac_i, quiet_dac_q, quiet_dac_valid, quiet_prdata, quiet_pready, quiet_pslverr, quiet_scan_out};
@@ -194,11 +199,13 @@ module lockstep_chip_tb #(
 
   function automatic void compare_ports(logic [74:0] a, logic [74:0] b, bit release_allowed, int base, string against);
     bit release_read;
+    bit late_word;
     release_read = release_allowed && (release_phase || release_access()) && a[17] === 1'b1 && b[17] === 1'b1 &&
                    a[49:18] === RELEASE_32 && b[49:18] === RELEASE_31;
-    differ(base + 0, "dac_i", a[74:63] !== b[74:63], 32'(a[74:63]), 32'(b[74:63]), against);
-    differ(base + 1, "dac_q", a[62:51] !== b[62:51], 32'(a[62:51]), 32'(b[62:51]), against);
-    differ(base + 2, "dac_valid", a[50] !== b[50], 32'(a[50]), 32'(b[50]), against);
+    late_word = release_allowed && late_window && a[74:50] === 25'h0 && b[50] === 1'b1;
+    differ(base + 0, "dac_i", a[74:63] !== b[74:63] && !late_word, 32'(a[74:63]), 32'(b[74:63]), against);
+    differ(base + 1, "dac_q", a[62:51] !== b[62:51] && !late_word, 32'(a[62:51]), 32'(b[62:51]), against);
+    differ(base + 2, "dac_valid", a[50] !== b[50] && !late_word, 32'(a[50]), 32'(b[50]), against);
     differ(base + 3, "apb_prdata", a[49:18] !== b[49:18] && !release_read, a[49:18], b[49:18], against);
     differ(base + 4, "apb_pready", a[17] !== b[17], 32'(a[17]), 32'(b[17]), against);
     differ(base + 5, "apb_pslverr", a[16] !== b[16], 32'(a[16]), 32'(b[16]), against);
@@ -952,6 +959,140 @@ module lockstep_chip_tb #(
     readback("at the end");
   endtask
 
+  // dac_rst_n rising TAIL_OFFSET cycles before the last word of a one-frame burst is due.
+  // 3.1 keeps the words that follow the rise below the FIFO's prime level and sends them
+  // just before the next burst, 3.2 drops them. A pass without the reset gives the words.
+  logic [23:0] tail_burst [2][H];
+  int          dsp_cycle = -1;
+  longint      tail_rise_ps = -1;
+  int          tail_cycle = -1;
+  int          late_from = -1;
+  int          late_to = -1;
+  logic [24:0] new_trace [int];
+  logic [24:0] old_trace [int];
+
+  always @(posedge dsp_clk) dsp_cycle++;
+
+  // File each DAC word under the dsp_clk cycle of the dac_clk edge that launched it
+  always @(posedge dac_clk) begin
+    tail_rise_ps = now_ps();
+    tail_cycle = tail_rise_ps < PERIOD_PS / 2 ? -1 : int'((tail_rise_ps - PERIOD_PS / 2) / PERIOD_PS);
+    late_window = late_from >= 0 && tail_cycle >= late_from && tail_cycle <= late_to;
+  end
+
+  always @(negedge dac_clk) begin
+    if (test == "dac_tail" && tail_cycle >= 0) begin
+      new_trace[tail_cycle] = {new_dac_valid, new_dac_q, new_dac_i};
+      old_trace[tail_cycle] = {old_dac_valid, old_dac_q, old_dac_i};
+    end
+  end
+
+  function automatic logic [24:0] traced(const ref logic [24:0] trace [int], input int index);
+    return trace.exists(index) ? trace[index] : 'x;
+  endfunction
+
+  task automatic tail_offer(int start, int burst, int count);
+    if (dsp_cycle >= start - 1) fail($sformatf("dac_tail: burst for cycle %0d set up in cycle %0d", start, dsp_cycle));
+    wait (dsp_cycle >= start - 1);
+    for (int k = 0; k < count; k++) begin
+      @(negedge dsp_clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = tail_burst[burst][k];
+    end
+    @(negedge dsp_clk);
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = next_junk();
+  endtask
+
+  task automatic tail_reset(int release_cycle);
+    wait (dsp_cycle >= release_cycle - int'(RESET_NS * 1000.0) / PERIOD_PS);
+    #0.1 dac_rst_n = 1'b0;
+    disturbances++;
+    wait (dsp_cycle >= release_cycle);
+    #0.1 dac_rst_n = 1'b1;
+  endtask
+
+  task automatic run_dac_tail();
+    int grid;
+    int latency;
+    int gap;
+    int pass_length;
+    int first;
+    int second;
+    int release_cycle;
+    int window_from;
+    int window_to;
+    int late_words;
+    int new_left;
+    logic [24:0] word;
+    power_up();
+    apb_write(CTRL, 32'h2);
+    dsp_cycles(16);
+    play_busy = 1'b1;
+    for (int burst = 0; burst < 2; burst++)
+      for (int k = 0; k < H; k++) tail_burst[burst][k] = {12'($signed(11'($urandom))), 12'($signed(11'($urandom)))};
+
+    // Fix the frame grid with one sample and measure the latency on it
+    grid = dsp_cycle + 4;
+    tail_offer(grid, 0, 1);
+    dsp_cycles(400);
+    latency = -1;
+    for (int c = grid; c < grid + 400 && latency < 0; c++)
+      if (traced(new_trace, c) >> 24 === 25'h1) latency = c - grid;
+    if (latency < 0) begin
+      fail("dac_tail: the grid sample did not reach the DAC port");
+      return;
+    end
+    note($sformatf("grid sample in cycle %0d, latency %0d cycles", grid, latency));
+
+    // Reference pass
+    gap = H * ((H + 1150 + H - 1) / H);
+    pass_length = gap + H * ((latency + H + 40 + H - 1) / H);
+    first = grid + H * ((dsp_cycle + 2 * H - grid) / H);
+    note($sformatf("reference pass, bursts in cycles %0d and %0d", first, first + gap));
+    tail_offer(first, 0, H);
+    tail_offer(first + gap, 1, H);
+
+    // Pass with the reset
+    second = first + pass_length;
+    release_cycle = second + latency + H - 1 - TAIL_OFFSET;
+    window_from = second + gap + latency - TAIL_WORDS;
+    window_to = second + gap + latency - 1;
+    late_from = window_from;
+    late_to = window_to;
+    note($sformatf("bursts in cycles %0d and %0d, dac_rst_n rises in cycle %0d, %0d cycles before the last word is due",
+                   second, second + gap, release_cycle, TAIL_OFFSET));
+    fork
+      tail_offer(second, 0, H);
+      tail_reset(release_cycle);
+    join
+    tail_offer(second + gap, 1, H);
+    wait (dsp_cycle >= second + gap + latency + H + 40);
+    late_from = -1;
+    late_to = -1;
+    readback("after the dac_tail passes");
+
+    // Check 3.1's late words against the last words of the burst
+    late_words = 0;
+    for (int c = window_to; c >= window_from; c--) begin
+      word = traced(old_trace, c);
+      if (word[24] !== 1'b1) break;
+      late_words++;
+      if (traced(new_trace, c) !== 25'h0)
+        fail($sformatf("dac_tail: 3.2 sent %h in cycle %0d, where 3.1 sent its late word", traced(new_trace, c), c));
+      if (word !== traced(new_trace, first + latency + H - late_words))
+        fail($sformatf("dac_tail: 3.1 sent %h in cycle %0d, expected word %0d of the burst, %h", word, c, H - late_words,
+                       traced(new_trace, first + latency + H - late_words)));
+    end
+    for (int c = window_from; c <= window_to - late_words; c++)
+      if (traced(old_trace, c) !== 25'h0) fail($sformatf("dac_tail: 3.1 sent %h in cycle %0d, apart from its tail", traced(old_trace, c), c));
+    new_left = 0;
+    for (int j = 0; j < H; j++) if (traced(new_trace, second + latency + j) >> 24 === 25'h1) new_left++;
+    note($sformatf("3.1 sent %0d words of the burst late, just before the next burst, and 3.2 sent %0d of its words on time",
+                   late_words, new_left));
+    if (late_words == 0) fail("dac_tail: 3.1 sent no late word, so the run does not show the difference");
+  endtask
+
   // Results
   task automatic finish_bench();
     string verdict;
@@ -994,6 +1135,7 @@ module lockstep_chip_tb #(
     else if (test == "mute_clip") run_mute_clip();
     else if (test == "apb_reset") run_apb_reset(trials);
     else if (test == "resets") run_resets(trials);
+    else if (test == "dac_tail") run_dac_tail();
     else if (test == "scan_en") begin
       if (!QUIET_TWIN) fail("the scan_en run needs QUIET_TWIN = 1");
       run_scan_en();

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Whole-chip lockstep of release 3.2 against 3.1
+# The dac_tail run expects 3.1 to send a DAC tail late after a dac_rst_n pulse,
+# which 3.2 drops.
 # LOCKSTEP_PATCH=FILE plants a fault in a copy of the 3.2 sources first.
 set -uo pipefail
 
@@ -58,6 +60,7 @@ for name in $(cd "$root/tests/cases" && ls extreme_*.hex | sed 's/\.hex$//'); do
 for seed in 1 2 3 4 5 6; do tests+=("random_$seed|+test=random +seed=$seed|"); done
 tests+=("mute_clip|+test=mute_clip|" "apb_reset|+test=apb_reset|" "resets|+test=resets|")
 tests+=("resets_phase|+test=resets +dac_phase_ps=530 +seed=5|" "scan_en|+test=scan_en|-G QUIET_TWIN=1")
+tests+=("dac_tail|+test=dac_tail +dac_phase_ps=244|")
 
 run_test() {
   local label=$1 plusargs=$2 options=$3 seed=1 work start status verdict
