@@ -304,6 +304,7 @@ module txeq_dac_tail_tb;
   // Warm-up pass, reference pass, then one pass for each release offset
   task automatic sweep();
     int release_cycle;
+    int last_cycle;
     gap = round_up(half + GAP_CYCLES);
     period = gap + round_up(latency + half + 20 > reset_cycles + OFFSETS + 20 ?
                             latency + half + 20 : reset_cycles + OFFSETS + 20);
@@ -328,7 +329,9 @@ module txeq_dac_tail_tb;
       end
       offer(start_of(iteration) + gap, 1, half);
     end
-    wait (cycle >= start_of(ITERATIONS) + LATENCY_LIMIT + half);
+    // Wait on a variable, because a function call inside wait breaks Verilator's coverage build
+    last_cycle = start_of(ITERATIONS) + LATENCY_LIMIT + half;
+    wait (cycle >= last_cycle);
   endtask
 
   // Checks
