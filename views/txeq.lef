@@ -1,4 +1,4 @@
-# make views with flow/views_abstract.tcl, source commit 6b94817
+# make views with flow/views_abstract.tcl, source commit d8411bf
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
