@@ -149,6 +149,17 @@ is repeated or reordered, including around a reset of either side.
 ``dac_valid`` is low by the end of the CTRL write that sets MUTE, and from the
 first dac_clk rising edge after dsp_rst_n or dac_rst_n falls.
 
+A dac_rst_n pulse in traffic loses the words due at the DAC port while it is
+low and up to 8 dsp_clk cycles after it rises. By the dac_clk phase and the
+way its synchronizers resolve, the words due 9 and 10 cycles after the rise
+can be lost as well. The FIFO then primes afresh on the words that follow,
+and they leave at the latency. If fewer than four words of the burst are left
+to it, it does not prime, and it discards them when the burst ends, so the
+next burst starts with its own first word. No restart of the FIFO, whatever
+its cause, leaves a word for a later burst. Releases 1.0 to 3.1 keep such a
+tail and send it, with ``dac_valid`` high, in the cycles just before the next
+burst's first word.
+
 Registers
 ---------
 
@@ -263,8 +274,10 @@ RELEASE behaves as every other register does.
 
 To tell the releases apart, read 0x140. Release 3.2 returns 0x04E2_0302 and
 release 3.1 returns 0x04E2_0301, both with ``apb_pslverr`` low. The two
-behave alike at every port but RELEASE, and differ in power at full load. Releases 1.0, 1.1, 2.0 and 3.0 end the read with
-``apb_pslverr`` high and data 0. Releases 2.0 (1.125 GHz) and 3.0 (1.25 GHz)
+behave alike at every port but RELEASE, except for the short DAC tail after a
+dac_rst_n pulse that only 3.1 keeps, and they differ in power at full load.
+Releases 1.0, 1.1, 2.0 and 3.0 end the read with ``apb_pslverr`` high and
+data 0. Releases 2.0 (1.125 GHz) and 3.0 (1.25 GHz)
 share one register map, so no register tells these two speed grades apart,
 and you must not program a 3.0 rate into a 2.0 part. A part that refuses
 0x140 is therefore not proven by this register to run at 1.25 GHz. Before

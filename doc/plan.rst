@@ -1668,6 +1668,11 @@ What changed
   whole files in ``g125_lp/rtl``. Each macro clock pin, rclk and wclk apart,
   has an integrated clock gate opened by the read, write or select enable
   flop that drives the macro. RELEASE reads 0x04E2_0302 (MINOR 2).
+- RTL: the DAC FIFO is 3.2's own copy (``g125_lp/rtl/txeq_dfifo.sv``). Its
+  write side notes whether four words, the prime level, have been written
+  since the last restart, and a burst that ends before that starts a flush,
+  so that a short tail after a restart is discarded and never pushed out
+  ahead of the next burst.
 - Synthesis (``make g125-lp-synth``) turns every bank of at least 8 bits that
   loads under an enable into a bank behind a clock gate, in place of its
   recirculating multiplexer: 51 gates over 712 registers. A gate's enable
@@ -1686,7 +1691,10 @@ What changed
 
 Every port gives what 3.1 gives, cycle for cycle, from every reset, with the
 same latency of 177 cycles, whatever the settings, reloads, swaps, mutes and
-resets. Only RELEASE's minor number differs.
+resets, with two exceptions. RELEASE's minor number differs, and after a
+dac_rst_n pulse that leaves fewer than four words of a burst to the
+restarted FIFO, 3.1 sends those words late, just ahead of the next burst,
+where 3.2 sends nothing.
 
 Verification of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1699,7 +1707,16 @@ Verification of release 3.2
   mute right after clipped blocks, apb_presetn alone, each reset alone and
   overlapping mid-stream at two dac_clk phases, and scan_en moved in
   functional mode. Only a read of RELEASE may differ, by its minor number.
-  23 runs pass, and two planted faults fail all of them.
+  A 24th run pulses dac_rst_n 10 cycles before a burst's last word is due,
+  and passes only if 3.1 sends the kept tail late and 3.2 sends nothing in
+  its place. 24 runs pass, and two planted faults fail all of them.
+- ``g125_lp/tb/txeq_dac_tail_tb.sv`` releases dac_rst_n in each of the last
+  14 cycles of a one-frame burst, and checks that every word of that burst
+  leaves at its due cycle with the value of a pass without the reset or not
+  at all, and that the next burst starts with its own first word.
+  ``tests/unit/dac_tail/run.sh`` runs it at 64 points at four dac_clk phases
+  and at 128 points at two, and the sign-off at 64 points at two. With
+  3.1's FIFO planted every run fails.
 - ``tests/unit/lp_units/run.sh`` runs each wrapper beside 3.1's over every
   address, mask and enable pattern, with read data checked unchanged across
   cycles whose gate stays shut, and proves each wrapper equal to 3.1's at
@@ -1752,4 +1769,5 @@ Release 3.1's open items
   notes, with the top's share of the IR budget.
 - ``make signoff-1.0`` passed in run 22's clone.
 
-Runs 21 and 22 give the measurements.
+Runs 21 and 22 give the measurements, and run 23 those of the layout with
+the mended FIFO.

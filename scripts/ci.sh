@@ -80,6 +80,7 @@ step release_bench_32 make -s release-bench-3.2
 step g125_lp_bench verdict_ok build/ci/g125_lp_bench.signoff.log signoff run signoff/txeq_g125_lp.toml --only design,bench,coverage --out build/ci/signoff-g125-lp-bench
 step release_rtl_32 env RELEASE_BUILD=$PWD/build/ci/release RELEASE_EXPECT=3.2 RELEASE_DESIGN=g125_lp/design.json bash tests/unit/release/run.sh
 step lockstep_chip env LOCKSTEP_BUILD=$PWD/build/ci/lockstep_chip bash tests/unit/lockstep_chip/run.sh
+step dac_tail env DAC_TAIL_BUILD=$PWD/build/ci/dac_tail bash tests/unit/dac_tail/run.sh
 step mutants_32 env MUTANTS_32_BUILD=$PWD/build/ci/mutants_32 bash tests/unit/mutants_32/run.sh
 step g125_lp_synth make -s $PWD/build/g125_lp/syn/txeq.v
 step lp_units env LP_UNITS_CHIP=0 LP_UNITS_BUILD=$PWD/build/ci/lp_units bash tests/unit/lp_units/run.sh
