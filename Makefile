@@ -191,8 +191,9 @@ mkdir -p $(PROJECT_ROOT)/build/release && signoff run $(1) -j $(LAYOUT_THREADS) 
 endef
 
 # Release 3.2: rebuild release 3.0 to GDS for the frozen pins and the spare
-# grid, build release 3.2 from its RTL to GDS, build its views, and run the
-# whole sign-off and the project's own checks on it. Only SIGNOFF PASS passes.
+# grid, and release 3.1's routed netlist for the netlist lockstep, build
+# release 3.2 from its RTL to GDS, build its views, and run the whole
+# sign-off and the project's own checks on it. Only SIGNOFF PASS passes.
 G125_MAKE = $(MAKE) --no-print-directory VARIANT=g125
 G125_LP_MAKE = $(MAKE) --no-print-directory VARIANT=g125_lp
 G125_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/g125
@@ -201,6 +202,8 @@ G125_LP_RESULTS := $(LAYOUT_DIR)/results/asap7/txeq/g125_lp
 
 signoff:
 	$(G125_MAKE) gds
+	$(G125_MAKE) $(G125_ECO_SYN_NETLIST)
+	$(G125_MAKE) g125-eco-layout
 	$(G125_LP_MAKE) gds
 	$(G125_LP_MAKE) views VIEW_VARIANT=g125_lp
 	$(G125_MAKE) r2-extreme-bench
