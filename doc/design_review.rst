@@ -15,7 +15,7 @@ release 3.0, the 1.25 GHz speed grade, and their states are those of runs 17
 and 18. DR-26 to DR-29 are findings on the plan of release 3.1, the RELEASE
 register as a metal-only ECO, and their states are those of runs 19 and 20.
 DR-30 to DR-34 are findings on the plan of release 3.2, the power recovery
-at 1.25 GHz, and their states are those of runs 21 and 22. Bench runs go through ``signoff run --only design,bench``, the
+at 1.25 GHz, and their states are those of runs 21 to 23. Bench runs go through ``signoff run --only design,bench``, the
 controller simulation through ``tools/clkctl_sim.sh`` and ``make
 clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
 ``make check-layout``.
@@ -459,9 +459,10 @@ clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
        against 3.1 (a mute right after clipped blocks, apb_presetn alone,
        each reset mid-stream), the unit proofs of ``tests/unit/lp_units``
        and its planted gate without its reset
-     - passes: lockstep 23 of 23, unit proofs of seven gated units exit 0,
-       and the planted u_rchk gate without dp_rst is disproved; the proof of
-       the whole netlist stays undecided (runs 21 and 22)
+     - passes: lockstep 23 of 23 (24 of 24 with the DAC tail run in run
+       23), unit proofs of seven gated units exit 0, and the planted u_rchk
+       gate without dp_rst is disproved; the proof of the whole netlist stays
+       undecided (runs 21 to 23)
    * - DR-32
      - Release 3.2. The new gate level has no share of the clock budget: the
        tree builder pads the plain leaves to the gated ones, and 3.0's tree
@@ -478,9 +479,9 @@ clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
        buffer count by cause (``scripts/hold_causes.py``)
      - passes after one fix: the first trial, with the gates left where
        placement put them, gave 366 ps and 140 ps skew and 3,816 hold
-       buffers; the release layout gives dsp_clk 263.1 ps and 49.1 ps in
-       func and capture and scan_clk 287.9 ps and 51.9 ps in shift, with
-       1,017 hold buffers as in 3.0 (run 21)
+       buffers; the release layout with the mended DAC FIFO gives dsp_clk
+       279.0 ps and 57.0 ps in func and capture and scan_clk 301.9 ps and
+       59.8 ps in shift, with 1,362 hold buffers (run 23; 1,017 in run 21)
    * - DR-33
      - Release 3.2. The integration notes give the block's IR drop at the
        run average and leave the top 1.5%, so at full load a top built to
@@ -490,7 +491,7 @@ clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
        as 2.5% less that figure.
      - the sign-off IR check in the window on 3.0, 3.1 and 3.2
      - passes: 3.0 and 3.1 drop 1.43% at full load, which leaves the top
-       1.07%; 3.2's figure is in run 22 and the notes
+       1.07%; 3.2's figure is in run 23 and the notes
    * - DR-34
      - Release 3.2. Circular delay lines need about 200 um2 of read
        multiplexers and word gates, and 3.1 already places at 54.97% of a
@@ -499,6 +500,6 @@ clkctl-net-sim``, and the layout checks through ``make check-floorplan`` and
      - Each lever is judged on area at placement. The bank gates take out
        recirculating multiplexers, and the lines were not built.
      - the layout check (utilization) on each trial
-     - passes: the release layout stands at 55.26%; two trials without
-       threshold moves in repair reached 55.65% and 56.12% and were
+     - passes: the release layout stands at 55.36% (run 23); two trials
+       without threshold moves in repair reached 55.65% and 56.12% and were
        dropped, and the delay lines were left out (run 21)

@@ -429,20 +429,20 @@ supply and the heat for the full-load figure.
      - Source
    * - Power at full load
      - 140.2 mW
-     - 126.8 mW
-     - sign-off in the window, runs 21 and 22
+     - 126.4 mW
+     - sign-off in the window, runs 21 and 23
    * - Power, workload run average
      - 98.3 mW
-     - 88.3 mW
-     - sign-off over the whole run, runs 18, 20 and 22
+     - 88.1 mW
+     - sign-off over the whole run, runs 18, 20 and 23
    * - Standard-cell power, muted with clocks running
      - 1.67 mW, 2.7% of the workload
      - 1.21 mW, 1.9% of the workload (limit 15%)
-     - ``make idle-ratio``, runs 18 and 22
+     - ``make idle-ratio``, runs 18 and 23
    * - Static IR drop of the block at full load, each rail
      - 1.43% of 0.7 V
      - 1.43% of 0.7 V
-     - sign-off in the window, runs 21 and 22
+     - sign-off in the window, runs 21 and 23
    * - Share of the 2.5% left to the top at full load
      - 1.07%
      - 1.07%
@@ -520,14 +520,17 @@ Release 3.2
 -----------
 
 Release 3.2 gives 3.1's function at every port, cycle for cycle and from
-every reset, with the same latency of 177 cycles. RELEASE reads 0x04E2_0302.
+every reset, with the same latency of 177 cycles, except that its DAC FIFO
+discards a tail of fewer than four words left after a dac_rst_n pulse, which
+3.1 sends late, ahead of the next burst (the interface specification, DAC
+output). RELEASE reads 0x04E2_0302.
 Its outline, pins, pin order, clocks, modes, scan chains and register map are
 those of 3.1, so a top built on 3.1 places 3.2 in the same way and takes its
 views in place of 3.1's. It is a new layout from RTL, so every mask changes.
 
 Each macro clock pin has its own clock gate, opened only in a cycle that
 reads or writes, and register banks that load under an enable sit behind
-clock gates. At full load the block draws 126.8 mW against 3.1's 140.2 mW.
+clock gates. At full load the block draws 126.4 mW against 3.1's 140.2 mW.
 Every gate's test enable is on scan_en, so shift clocks every flop and macro
 as before and capture runs the functional enables at speed. The gates count
 in the clock figures of their domain.
@@ -538,18 +541,18 @@ in the clock figures of their domain.
    * - Figure, 3.2
      - Value
    * - Insertion and skew at SS, func and capture
-     - dsp_clk 263.1 and 49.1 ps, dac_clk 209.8 and 1.7 ps, pclk 238.4 and
-       10.2 ps
+     - dsp_clk 279.0 and 57.0 ps, dac_clk 219.8 and 5.2 ps, pclk 251.0 and
+       13.2 ps
    * - Insertion and skew at SS, shift
-     - scan_clk 287.9 and 51.9 ps
+     - scan_clk 301.9 and 59.8 ps
    * - Worst setup at SS, func and capture
-     - +27.3 ps
+     - +18.1 ps
    * - Worst hold at FF, every mode
-     - +7.9 ps
+     - +5.4 ps at the APB inputs, +7.8 ps between registers
    * - SLVT share of cells
-     - 17.8%
+     - 13.8%
    * - Utilization of the core
-     - 55.26%
+     - 55.36%
 
 The Liberty models of 3.2 replace 3.1's: timing at the ports moves with the
 new tree, so a top built on 3.1 must be timed again with them.

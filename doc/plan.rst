@@ -1729,7 +1729,8 @@ Verification of release 3.2
   delays.
 - Mutants drawn in the changed modules and the units that hold them
   (``signoff/txeq_g125_lp_mutants.toml``) caught 29 of 30 and 16 of 20 in
-  control logic; each survivor has a test in ``tests/unit/mutants_32``.
+  control logic, before and after the FIFO was mended; each survivor has a
+  test in ``tests/unit/mutants_32``.
 
 Known and left open
 ~~~~~~~~~~~~~~~~~~~
@@ -1744,7 +1745,7 @@ Known and left open
   port shows. The first is measured by a bench that counts macro clock
   edges.
 - The design rule deck has checked only the windows of the draws listed in
-  run 22, not every window of the 3.2 layout.
+  run 23, not every window of the 3.2 layout.
 - The netlist benches run without delays, as for the earlier releases.
 - The clock tree's power was not reported level by level, and leaf fanout
   and buffer sizes were left to the tree builder.

@@ -335,3 +335,16 @@ clock tree, clocks are ideal and hold is not judged.
      - 68,336
      - 21,861
      - release 3.2 signed off from a clean checkout
+   * - 23
+     - c0541b8 to 671b8f4
+     - release 3.2 with the DAC FIFO's short tail discarded: the DAC tail
+       bench, a new layout from the resynthesized netlist, make signoff and
+       the release run from fresh clones
+     - +18.1
+     - 0.0
+     - +5.4
+     - 0
+     - 0 violations in 191 of 260 windows
+     - 68,888
+     - 21,861
+     - release 3.2 with the mended FIFO, 126.4 mW at full load

@@ -61,19 +61,19 @@ txeq_g125_eco,timed_endpoints,83720
 txeq_g125_eco,wire_length_um,267015
 txeq_g125_lp,bench_latency_cycles,177
 txeq_g125_lp,bench_samples_per_cycle,1
-txeq_g125_lp,cell_area_um2,10536.1
+txeq_g125_lp,cell_area_um2,10557.9
 txeq_g125_lp,core_area_um2,21861.4
 txeq_g125_lp,die_area_um2,23195.1
 txeq_g125_lp,excepted_endpoints,2704
 txeq_g125_lp,exceptions,43
-txeq_g125_lp,hold_slack_ns,0.0079
+txeq_g125_lp,hold_slack_ns,0.005405
 txeq_g125_lp,max_delays_ns,6.6
 txeq_g125_lp,period_ns,0.8
-txeq_g125_lp,power_mw,126.833
-txeq_g125_lp,setup_slack_ns,0.02727
-txeq_g125_lp,synth_cells,64745
-txeq_g125_lp,timed_endpoints,83987
-txeq_g125_lp,wire_length_um,270409
+txeq_g125_lp,power_mw,126.431
+txeq_g125_lp,setup_slack_ns,0.018086
+txeq_g125_lp,synth_cells,65432
+txeq_g125_lp,timed_endpoints,83994
+txeq_g125_lp,wire_length_um,271483
 txeq_r2,bench_latency_cycles,177
 txeq_r2,bench_samples_per_cycle,1
 txeq_r2,cell_area_um2,10207
