@@ -172,6 +172,12 @@ with the rows that ``--record`` had written::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS txeq_g125_lp: 32 passed; not applicable: antenna, levels
 
+After the release run, ``make signoff-3.1`` in the first clone rebuilt
+3.1's ECO layout and views and gave ``SIGNOFF PASS txeq_g125_eco: 31
+passed`` and ``signoff-3.1: every step passed``, with 98.30 mW and every
+row that ``--record`` wrote equal to the committed ones. The mend changes
+no file that the earlier releases' sign-offs use.
+
 Design rules
 ------------
 
@@ -192,8 +198,9 @@ CI
 --
 
 ``.ci/run`` with an empty home passed 46 of 46 steps (the DAC tail runs
-among them) on a clean clone of b8a6fa8, in about 51 minutes on a machine
-that was running a sign-off and the design rule draws beside it.
+among them) on clean clones of b8a6fa8 (about 51 minutes) and c98fa17
+(38 minutes), each on a machine that was running a sign-off beside it, over
+the aim of 20 minutes.
 
 What failed or went unchecked
 -----------------------------

@@ -53,10 +53,11 @@ Releases 3.1, 3.0, 2.0, 1.1 and 1.0 keep their own targets (`make
 signoff-3.1`, `-3.0`, `-2.0`, `-1.1`, `-1.0`). In run 22's clone each gave
 SIGNOFF PASS with every project check, with their earlier figures (3.0 and
 2.0 at a411ec7, 1.1 at 1d72ae8, 3.1 and 1.0 at 282af78, whose inputs for
-those releases are the final commit's). CI (`.ci/run`, empty
-home) passed 46 of 46 steps on a clean checkout of b8a6fa8 (51 minutes
-beside a sign-off); the commits after it change the release target, the
-documents and the run records.
+those releases are the final commit's). In run 23's first clone (0a33096)
+`make signoff-3.1` passed again, with every project check and its figures
+unchanged. CI (`.ci/run`, empty home) passed 46 of 46 steps on clean
+checkouts of b8a6fa8 (51 minutes) and c98fa17 (38 minutes), each beside a
+sign-off; the commits after c98fa17 change documents only.
 
 Open for 3.2, listed in the specification's Release 3.2 section: the aim of
 122 mW (the circular delay lines were not built for want of area); the proof
