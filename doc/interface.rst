@@ -246,9 +246,10 @@ pclk cycle as a clearing write leaves it set. FIFO_OVERFLOW and FIFO_UNDERFLOW
 are new in release 1.1 and read 0 in release 1.0.
 
 DSP_RESET_SEEN is set when the dsp side is seen to go down while apb_presetn
-is high. A dsp reset that is already under way when u_regs leaves its reset,
-two to three pclk edges after apb_presetn rises, does not set it, so it reads
-0 after a power-up reset. A clear written while dsp_rst_n is still low holds.
+is high. A dsp reset that begins at least one pclk cycle before apb_presetn
+rises does not set it, so it reads 0 after a power-up reset. One that begins
+more than two pclk cycles after the rise sets it, and one in between may or
+may not. A clear written while dsp_rst_n is still low holds.
 
 DSP_READY falls within 3 pclk cycles of a dsp_rst_n fall, and MUTED follows
 the dsp side within 3 pclk cycles. DSP_READY rises within 9 pclk cycles of the

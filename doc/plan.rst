@@ -1638,8 +1638,8 @@ Known and left open
 - Of the five mutants that survive the draw in txeq_regs_apb, two are killed
   by new benches at the interface clocks, one is equivalent there, and the
   early acknowledge of a back-to-back reload only moves the cycle in which
-  DSP_READY rises, which nothing specifies. The last two fail benches with
-  dsp_clk outside the interface rules.
+  DSP_READY rises. The last two fail benches with dsp_clk outside the
+  interface rules.
 - The spares left free were not timed for any other use, and no second
   metal-only change has been tried.
 - In run 20's clone, ``make signoff-3.0``, ``make signoff-2.0`` and ``make
